@@ -839,15 +839,24 @@ buffer or clamp gate and the wire to DET's edge):
      - bounded to one aclk period (crossing)
 
 The top has no aclk register of its own, so its stream budgets count from the
-edge at the ``aclk`` port, while DET's budgets count from the mean clock
-arrival at DET's registers. DET's clock insertion (1.65 to 1.87 ns at the slow
-corner in the first routed pass) therefore comes out of the top's output
-budget a second time. The first top-level pass on DET's views missed setup by
-up to 0.92 ns on DET's outputs this way (record
-``runs/2026-12-21-top-route.rst``). DET's output budgets must grow by its
-insertion delay, or its port registers must take an early branch of the tree
-as the SRAMs do; until one of these is built, the table above is the one in
-DET's configuration and the miss stands open.
+edge at the ``aclk`` port, and the top times DET through DET's Liberty view,
+whose arcs start at DET's ``aclk`` pin and include DET's clock insertion (1.7
+to 1.9 ns at the slow corner). DET's stream and scan budgets in the table
+above therefore count from the edge at DET's ``aclk`` pin too (pin timing),
+not from the mean clock arrival at DET's registers, and the insertion delay
+comes out of them inside DET:
+
+* an output register's clock arrival, clock to output and the wire to the
+  pin must fit in 7.843 - 0.2353 - 4.5 = 3.1 ns (object records) or 3.5 ns
+  (range map, ``s_axis_tready`` and ``scan_out``) after the pin's edge;
+* an input may change at the pin's edge (minimum 0), before the registers'
+  clock has arrived, so hold on the input paths is repaired inside DET, with
+  delay cells near its pins, rather than in the always-on strip.
+
+The first top-level pass, on DET's views built with budgets counted from the
+mean arrival, missed setup by up to 0.92 ns on DET's outputs and needed hold
+delay cells in the strip (record ``runs/2026-12-21-top-route.rst``); the record
+``runs/2026-12-21-budgets.rst`` gives the pass on the budgets above.
 
 Scan costs about 0.18 ns a path at the slow corner.
 

@@ -1,5 +1,4 @@
 # Detector partition constraints, for every mode
-source /opt/signoff/sdc.tcl
 
 # Sign-off names the mode. The flow reads this file without one and then gets
 # the functional clocks with scan_en and test_mode free, so that shift paths
@@ -55,28 +54,41 @@ if {![info exists ::env(TIMING_VIEWS)]} {
 }
 set_load 0.010 [all_outputs]
 
-set at_aclk [at_mean_arrival aclk]
+# Stream and scan budgets
+# The top times this partition through its Liberty view, whose arcs start at
+# the aclk pin, and the top has no aclk register of its own, so its budgets
+# count from the edge at its aclk port. DET's stream and scan budgets therefore
+# count from the edge at DET's aclk pin, not from the mean arrival at its
+# registers: the clock tree's insertion delay comes out of them, as it does at
+# the top. Each figure is the top's inside budget less 0.6 ns for the strip
+# (port buffer or clamp gate, the wire to DET's edge and the top's clock
+# buffer). Once the tree stands the clock is propagated and these delays are
+# taken against the ideal edge at the pin; before it, the registers launch at
+# the pin's edge, and the clock tree stage's repair meets the budgets with
+# the insertion delay counted.
 
-# Voxel input and the TREADYs of both output streams
+# Voxel input and the TREADYs of both output streams. The minimum of 0 means
+# that an input may change at the pin's edge, before the registers' clock has
+# arrived, so hold is repaired inside the partition.
 set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser m_range_tready m_obj_tready}]
-set_input_delay {*}$at_aclk -max 3.7 $stream_inputs
-set_input_delay {*}$at_aclk -min 0.0 $stream_inputs
+set_input_delay -clock aclk -max 3.7 $stream_inputs
+set_input_delay -clock aclk -min 0.0 $stream_inputs
 
 # Voxel TREADY and range map
 set range_outputs [get_ports {s_axis_tready m_range_tdata[*] m_range_tvalid m_range_tlast m_range_tuser}]
-set_output_delay {*}$at_aclk -max 4.1 $range_outputs
-set_output_delay {*}$at_aclk -min 0.0 $range_outputs
+set_output_delay -clock aclk -max 4.1 $range_outputs
+set_output_delay -clock aclk -min 0.0 $range_outputs
 
 # Object records
 set object_outputs [get_ports {m_obj_tdata[*] m_obj_tvalid m_obj_tlast}]
-set_output_delay {*}$at_aclk -max 4.5 $object_outputs
-set_output_delay {*}$at_aclk -min 0.0 $object_outputs
+set_output_delay -clock aclk -max 4.5 $object_outputs
+set_output_delay -clock aclk -min 0.0 $object_outputs
 
 # Scan chains
-set_input_delay {*}$at_aclk -max 3.7 [get_ports {scan_in[*]}]
-set_input_delay {*}$at_aclk -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$at_aclk -max 4.1 [get_ports {scan_out[*]}]
-set_output_delay {*}$at_aclk -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay -clock aclk -max 3.7 [get_ports {scan_in[*]}]
+set_input_delay -clock aclk -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay -clock aclk -max 4.1 [get_ports {scan_out[*]}]
+set_output_delay -clock aclk -min 0.0 [get_ports {scan_out[*]}]
 
 # Configuration and status handshake from the APB clock
 # These ports come from pclk registers in the always-on strip. The request

@@ -1,6 +1,8 @@
 # Detector partition hcfar_det, hardened once as u_det in hcfar
 include = "signoff/hcfar_det.limits.toml"
 design = "designs/hcfar_det.json"
+# Over 100,000 cells and 18 SRAMs: every tool gets three times its time-out.
+patience = 3
 
 # Views of the kit
 # The flow builds with the kit's own technology LEF, whose TopMetal1 pitch and
@@ -38,27 +40,34 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
 # Port budgets of the partition: the top's budgets with 0.6 ns left for the
-# strip's port buffer or clamp gate and the wire to DET's edge.
+# strip's port buffer or clamp gate and the wire to DET's edge. They count
+# from the edge at DET's aclk pin, as the top's timing of DET's Liberty view
+# does (pin timing), so that DET's clock insertion comes out of them.
 [[timing.port]]
 name = ["s_axis_tdata*", "s_axis_tvalid", "s_axis_tlast", "s_axis_tuser", "m_range_tready", "m_obj_tready"]
 input_ns = [0.0, 3.7]
+against = "pin"
 
 [[timing.port]]
 name = ["s_axis_tready", "m_range_tdata*", "m_range_tvalid", "m_range_tlast", "m_range_tuser"]
 output_ns = [0.0, 4.1]
+against = "pin"
 
 [[timing.port]]
 name = ["m_obj_tdata*", "m_obj_tvalid", "m_obj_tlast"]
 output_ns = [0.0, 4.5]
+against = "pin"
 
 # Scan ports are held to the stream budgets, as at the top.
 [[timing.port]]
 name = ["scan_in*"]
 input_ns = [0.0, 3.7]
+against = "pin"
 
 [[timing.port]]
 name = ["scan_out*"]
 output_ns = [0.0, 4.1]
+against = "pin"
 
 [[timing.port]]
 name = ["*"]
@@ -103,3 +112,10 @@ reason = "the flow swaps the flops for scan flops and stitches the sixteen chain
 [[retimed]]
 registers = ["u_labeler.*", "u_range_cfar.*"]
 reason = "synthesis joins equal labeler pipeline registers and drops constant partial-product bits; the equivalence run against the RTL proves both modules"
+
+# Decks
+# The kit's main rules run in full; its extra rules are left out, as a release
+# of over 10,000 cells leaves them out. With them the partition's DRC had not
+# ended after an hour (runs/2026-12-21-first-signoff.rst).
+[decks]
+extra_rules = false
