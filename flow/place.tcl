@@ -10,23 +10,25 @@ read_constraints
 set_layers
 
 # The RTL's port buffers are the only cells at the top's ports, and the timing
-# driven placement would otherwise remove some; the scan output buffers follow
-# once the chains are stitched onto them
-foreach cell [get_cells -quiet *u_buf] {
-  if {![string match *scan_out* [get_full_name $cell]]} {
-    set_dont_touch $cell
-  }
+# driven placement would otherwise remove some and size others down (a scan
+# output buffer came out as buf_1 beside DET's pin, 0.77 ns from its port).
+# The scan output buffers are let go only while the chains are stitched onto
+# them, since a dont_touch instance takes no new connection.
+set port_buffer_cells [get_cells -quiet *u_buf]
+if {[llength $port_buffer_cells] > 0} {
+  set_dont_touch $port_buffer_cells
 }
 
 global_placement -density $place_density -timing_driven
 
 # Chains follow the placement; scan_en and scan_in get their buffers from repair_design
+set scan_out_buffers [get_cells -quiet *scan_out*u_buf]
+if {[llength $scan_out_buffers] > 0} {
+  unset_dont_touch $scan_out_buffers
+}
 stitch_scan_chains $scan_chains $scan_in_port $scan_out_port $scan_no_chain_end
-
-# Scan output buffers too, now that the chains end on them
-set port_buffer_cells [get_cells -quiet *scan_out*u_buf]
-if {[llength $port_buffer_cells] > 0} {
-  set_dont_touch $port_buffer_cells
+if {[llength $scan_out_buffers] > 0} {
+  set_dont_touch $scan_out_buffers
 }
 
 estimate_parasitics -placement
