@@ -4,7 +4,7 @@ source flow/setup.tcl
 source flow/$level/setup.tcl
 
 read_corner typ
-read_db $build/route.odb
+read_db $build/eco.odb
 
-set ir_stage route
+set ir_stage eco
 source flow/ir.tcl

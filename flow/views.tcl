@@ -8,7 +8,7 @@ source flow/$level/setup.tcl
 # clock-to-output, which hides hold misses at the top
 set corner $::env(CORNER)
 read_corner $corner
-read_db $build/route.odb
+read_db $build/eco.odb
 
 # The SDC leaves out input drivers under TIMING_VIEWS, since a driver on aclk would be counted
 # into every arc and the top drives each pin from its own strip cell

@@ -1,0 +1,127 @@
+# ECO stage on the routed database: the last hold and electrical misses, mended on extracted wires
+#
+# The routed level is timed on wires extracted with the kit's rules. Where an end misses hold by
+# less than eco_hold_target, or a pin breaks its slew, capacitance or fanout limit, the stage sizes
+# or adds cells there alone, with eco_limit_margin percent of each limit kept in hand, since the
+# flow's extraction and sign-off's part by a few picoseconds and femtofarads: every other cell is locked while the new ones are legalized, and only
+# the nets whose pins changed lose their wires and are routed again. Where nothing misses, the
+# routed database passes through unchanged.
+
+source flow/setup.tcl
+source flow/$level/setup.tcl
+
+# Ends under this hold slack (ns) are padded up to it, and pins within this share (percent) of
+# their slew or capacitance limit are mended. The first whole sign-off of the rebuilt partition
+# read an SRAM input 8 ps worse in hold than the flow's extraction did.
+set eco_hold_target 0.04
+set eco_limit_margin 3
+
+read_libraries
+read_db $build/route.odb
+set ::clock_tree_built 1
+read_constraints
+set_layers
+set block [ord::get_db_block]
+
+proc extracted {} {
+  extract_parasitics -for_timing -ext_model_file $::env(RC_RULES)
+}
+
+proc eco_figures {file title} {
+  set out [open $file a]
+  puts $out $title
+  puts $out [format "  %-22s %.3f ns" "setup WNS (slow)" [sta::worst_slack -max -scene slow]]
+  puts $out [format "  %-22s %.3f ns" "hold WNS (fast)" [sta::worst_slack -min -scene fast]]
+  puts $out [format "  %-22s %.3f ns" "hold WNS (slow)" [sta::worst_slack -min -scene slow]]
+  puts $out [format "  %-22s %d" "slew violations" [sta::max_slew_violation_count]]
+  puts $out [format "  %-22s %d" "capacitance violations" [sta::max_capacitance_violation_count]]
+  puts $out [format "  %-22s %d" "fanout violations" [sta::max_fanout_violation_count]]
+  close $out
+}
+
+set summary $reports/eco_summary.txt
+file delete $summary
+extracted
+eco_figures $summary "routed, extracted"
+
+set hold [expr {min([sta::worst_slack -min -scene fast], [sta::worst_slack -min -scene slow])}]
+set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+  + [sta::max_fanout_violation_count]}]
+if {$hold >= $eco_hold_target && $limits == 0} {
+  set out [open $summary a]
+  puts $out "nothing to mend: the routed database passes through"
+  set routed [open $reports/route_summary.txt]
+  puts -nonewline $out [read $routed]
+  close $routed
+  close $out
+  write_db $build/eco.odb
+  write_def $build/eco.def
+  return
+}
+
+# The cells as routed: name, master and place
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+repair_timing -hold -hold_margin $eco_hold_target -hold_missed_only -skip_cell_moves
+
+# New and resized cells move into free sites; every other cell stays locked where it is
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed lose their wires and are routed again
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+set out [open $summary a]
+puts $out [format "  %-22s %d" "cells added or resized" [llength $changed]]
+puts $out [format "  %-22s %d" "nets routed again" [dict size $touched]]
+close $out
+
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
+
+write_db $build/eco.odb
+write_def $build/eco.def
+
+extracted
+eco_figures $summary "after the ECO, extracted"
+set out [open $summary a]
+puts $out [format "%-24s %d" "router violations" $violations]
+puts $out [format "%-24s %d" "antenna violations" $antennas]
+close $out
