@@ -1,4 +1,4 @@
-# Haworthia-CFAR implementation flow: make synth|floorplan|place|cts|route|gds|views LEVEL=hcfar_det|hcfar
+# Haworthia-CFAR implementation flow: make synth|floorplan|place|cts|route|eco|gds|views LEVEL=hcfar_det|hcfar
 
 LEVEL   ?= hcfar_det
 THREADS ?= 8
@@ -38,6 +38,7 @@ FLOW_FLOORPLAN := flow/floorplan.tcl flow/pins.tcl $(wildcard flow/$(LEVEL)/*.tc
 FLOW_PLACE     := flow/place.tcl flow/ir.tcl flow/reports.tcl $(wildcard flow/$(LEVEL)/*.tcl)
 FLOW_CTS       := flow/cts.tcl flow/macro_clocks.tcl flow/clocks.tcl flow/corner_report.tcl $(wildcard flow/$(LEVEL)/*.tcl)
 FLOW_ROUTE     := flow/route.tcl flow/clocks.tcl flow/corner_report.tcl $(wildcard flow/$(LEVEL)/*.tcl)
+FLOW_ECO       := flow/eco.tcl flow/corner_report.tcl flow/clocks.tcl $(wildcard flow/$(LEVEL)/*.tcl)
 FLOW_VIEWS     := flow/views.tcl $(wildcard flow/$(LEVEL)/*.tcl)
 
 # Flow outputs; another FLOW_BUILD keeps a trial run apart from the main one
@@ -62,7 +63,7 @@ export LEVEL THREADS KIT SDC_HELPERS TECH_LEF CELL_LEFS LIBS_SLOW LIBS_FAST LIBS
 export BUILD_DIR := $(B)
 export SDC_FILE := $(SDC_$(LEVEL))
 
-.PHONY: synth floorplan place cts route gds views ir signoff ci check-floorplan clean-level tcl FORCE \
+.PHONY: synth floorplan place cts route eco gds views ir signoff ci check-floorplan clean-level tcl FORCE \
 	netlist equivalence sim-reset sim-scan poweroff-sim flat-timing
 .DELETE_ON_ERROR:
 
@@ -71,8 +72,9 @@ floorplan: $(B)/floorplan.odb
 place: $(B)/place.odb $(B)/place.png check-floorplan
 cts: $(B)/cts.odb $(B)/cts.png
 route: $(B)/route.odb $(B)/route.png
+eco: $(B)/eco.odb
 gds: $(B)/final.gds
-ir: $(B)/reports/route_ir.txt
+ir: $(B)/reports/eco_ir.txt
 views: $(B)/$(LEVEL).lef $(B)/$(LEVEL).v $(B)/$(LEVEL)_slow.lib $(B)/$(LEVEL)_fast.lib $(B)/$(LEVEL)_typ.lib
 
 # Timing and clock figures of a stage, one session for each corner
@@ -151,9 +153,21 @@ $(B)/route.odb: $(B)/route.sha
 	@cat $(B)/reports/grt_summary.txt $(B)/reports/route_summary.txt
 	@$(call corner_reports,route)
 
+# ECO on the routed database: the last hold and electrical misses on extracted wires
+$(B)/eco.sha: $(B)/route.odb FORCE
+	@$(STAMP) $@ $(B)/route.odb $(SDC_$(LEVEL)) $(FLOW_COMMON) $(FLOW_ECO) tools/tools.mk \
+	  --text "$(LEVEL) $(call tool_versions)"
+
+$(B)/eco.odb: $(B)/eco.sha
+	@echo "ECO of $(LEVEL), log in $(B)/logs/eco.log"
+	@$(call layout,flow/eco.tcl,$(B)/logs/eco.log) > /dev/null 2>&1 \
+	  || { tail -30 $(B)/logs/eco.log; exit 1; }
+	@cat $(B)/reports/eco_summary.txt
+	@$(call corner_reports,eco)
+
 # Final DEF and GDS, streamed with the kit's layouts of cells and macros
-$(B)/final.def: $(B)/route.odb
-	cp $(B)/route.def $@
+$(B)/final.def: $(B)/eco.odb
+	cp $(B)/eco.def $@
 
 $(B)/final.gds: $(B)/final.def scripts/def2gds.py $(GDS_FILES)
 	@echo "GDS of $(LEVEL), log in $(B)/logs/gds.log"
@@ -164,15 +178,15 @@ $(B)/final.gds: $(B)/final.def scripts/def2gds.py $(GDS_FILES)
 	@tail -1 $(B)/logs/gds.log
 
 # Static IR drop of the routed layout, fed at the supply pins
-$(B)/reports/route_ir.txt: $(B)/route.odb flow/grid.tcl flow/ir.tcl flow/setup.tcl $(wildcard flow/$(LEVEL)/*.tcl)
+$(B)/reports/eco_ir.txt: $(B)/eco.odb flow/grid.tcl flow/ir.tcl flow/setup.tcl $(wildcard flow/$(LEVEL)/*.tcl)
 	@echo "IR drop of $(LEVEL), log in $(B)/logs/ir.log"
 	@$(call layout,flow/grid.tcl,$(B)/logs/ir.log) > /dev/null 2>&1 \
 	  || { tail -20 $(B)/logs/ir.log; exit 1; }
 	@cat $@
 
 # Views of the partition for the top, one corner a session
-$(B)/views.sha: $(B)/route.odb FORCE
-	@$(STAMP) $@ $(B)/route.odb $(SDC_$(LEVEL)) $(FLOW_COMMON) $(FLOW_VIEWS) tools/tools.mk \
+$(B)/views.sha: $(B)/eco.odb FORCE
+	@$(STAMP) $@ $(B)/eco.odb $(SDC_$(LEVEL)) $(FLOW_COMMON) $(FLOW_VIEWS) tools/tools.mk \
 	  --text "$(LEVEL) $(call tool_versions)"
 
 $(B)/$(LEVEL).lef $(B)/$(LEVEL).v $(B)/$(LEVEL)_slow.lib $(B)/$(LEVEL)_fast.lib $(B)/$(LEVEL)_typ.lib &: $(B)/views.sha
@@ -194,7 +208,7 @@ check-floorplan: $(B)/place.odb
 	  --settings $(B)/reports/settings.json --lef $(TECH_LEF) $(CELL_LEFS) $(if $(filter hcfar,$(LEVEL)),$(DET_ABSTRACT))
 
 # Netlist of a saved stage, written from its database with the scan chains stitched
-$(B)/place.v $(B)/cts.v $(B)/route.v: $(B)/%.v: $(B)/%.odb flow/netlist.tcl
+$(B)/place.v $(B)/cts.v $(B)/route.v $(B)/eco.v: $(B)/%.v: $(B)/%.odb flow/netlist.tcl
 	@STAGE=$* $(call layout,flow/netlist.tcl,$(B)/logs/netlist_$*.log) > /dev/null 2>&1 \
 	  || { tail -20 $(B)/logs/netlist_$*.log; exit 1; }
 
@@ -243,17 +257,19 @@ sim-reset:
 	  > $(SIM_DIR)/reset_x.log 2>&1; status=$$?; \
 	  [ $$status -eq 0 ] && grep "^reset-x PASS" $(SIM_DIR)/reset_x.log || { tail -20 $(SIM_DIR)/reset_x.log; exit 1; }
 
-# Scan shift through every chain of the placed netlists: hcfar_det alone, or hcfar with all 17
-SCAN_NETLISTS_hcfar_det := $(FLOW_BUILD)/hcfar_det/place.v
-SCAN_NETLISTS_hcfar     := $(FLOW_BUILD)/hcfar/place.v $(FLOW_BUILD)/hcfar_det/place.v
+# Scan shift through every chain of a stage's netlists (the routed ones unless SCAN_STAGE says
+# otherwise): hcfar_det alone, or hcfar with all 17
+SCAN_STAGE              ?= eco
+SCAN_NETLISTS_hcfar_det := $(FLOW_BUILD)/hcfar_det/$(SCAN_STAGE).v
+SCAN_NETLISTS_hcfar     := $(FLOW_BUILD)/hcfar/$(SCAN_STAGE).v $(FLOW_BUILD)/hcfar_det/$(SCAN_STAGE).v
 SCAN_CHAINS_hcfar_det   := 16
 SCAN_CHAINS_hcfar       := 17
 SCAN_HARNESS_hcfar_det  := tb/gates/scan_harness_det.sv
 SCAN_HARNESS_hcfar      := tb/gates/scan_harness_top.sv
 
 sim-scan:
-	@$(MAKE) --no-print-directory netlist STAGE=place LEVEL=hcfar_det
-	@$(if $(filter hcfar,$(LEVEL)),$(MAKE) --no-print-directory netlist STAGE=place LEVEL=hcfar)
+	@$(MAKE) --no-print-directory netlist STAGE=$(SCAN_STAGE) LEVEL=hcfar_det
+	@$(if $(filter hcfar,$(LEVEL)),$(MAKE) --no-print-directory netlist STAGE=$(SCAN_STAGE) LEVEL=hcfar)
 	@mkdir -p $(SIM_DIR)
 	@echo "scan shift of $(LEVEL), log in $(SIM_DIR)/scan_$(LEVEL).log"
 	@flops=$$(cat $(SCAN_NETLISTS_$(LEVEL)) | grep -c "^ *$(SCAN_CELLS)"); \
@@ -266,7 +282,7 @@ sim-scan:
 # is down or its clamps are closed, no output or strip flop may then be unknown, and the small case
 # and the workload must pass after each power-up. The netlists of POWEROFF_STAGE are built first,
 # unless POWEROFF_NETLISTS names the top's and DET's files.
-POWEROFF_STAGE    ?= route
+POWEROFF_STAGE    ?= eco
 POWEROFF_NETLISTS ?=
 POWEROFF_DIR      := $(SIM_DIR)/poweroff
 poweroff_top       = $(or $(word 1,$(POWEROFF_NETLISTS)),$(FLOW_BUILD)/hcfar/$(POWEROFF_STAGE).v)
@@ -346,7 +362,7 @@ signoff:
 # Every step runs, whatever failed before it, except mutants, which wait for a passing bench. A step
 # that can't run fails. The table of steps and times is in build/ci/steps.txt.
 CI_DIR   := build/ci
-CI_STAGE ?= route
+CI_STAGE ?= eco
 CI_LEVELS := hcfar_det hcfar
 SHORT_hcfar_det := det
 SHORT_hcfar     := top
@@ -355,7 +371,8 @@ SIGNOFF_CORES ?= 8
 BENCH_CHECKS := lock,design,bench,coverage
 CI_STEPS := ci-model ci-cases $(CI_LEVELS:%=ci-bench-%) $(CI_LEVELS:%=ci-mutants-%) \
 	$(foreach level,$(CI_LEVELS),ci-place-$(level) ci-flow-$(level)) $(CI_LEVELS:%=ci-early-%) \
-	$(CI_LEVELS:%=ci-equivalence-%) $(CI_LEVELS:%=ci-equivalence-placed-%) $(CI_LEVELS:%=ci-floorplan-%) \
+	$(CI_LEVELS:%=ci-route-check-%) $(CI_LEVELS:%=ci-layout-%) \
+	$(CI_LEVELS:%=ci-equivalence-%) $(CI_LEVELS:%=ci-equivalence-routed-%) $(CI_LEVELS:%=ci-floorplan-%) \
 	ci-sim-reset $(CI_LEVELS:%=ci-sim-scan-%)
 
 .PHONY: ci ci-steps $(CI_STEPS)
@@ -406,17 +423,31 @@ $(CI_LEVELS:%=ci-place-%): ci-place-%:
 $(CI_LEVELS:%=ci-flow-%): ci-flow-%: ci-place-%
 	$(call ci_step,$(MAKE) --no-print-directory $(CI_STAGE) LEVEL=$*)
 
+# The routed level after the ECO: a router or antenna violation, or negative slack on the flow's
+# extracted reports, fails unless signoff/pending lists it
+$(CI_LEVELS:%=ci-route-check-%): ci-route-check-%: ci-flow-%
+	$(call ci_step,$(PYTHON) scripts/check_route.py --level $* --stage eco --reports $(FLOW_BUILD)/$*/reports --pending signoff/pending)
+
+# Sign-off's layout checks of the routed level: every cell placed and legal, macros inside the die
+# and on the grid, every supply pin on its net, antennas, and the router's checker run afresh with
+# the trace for opens and shorts
+LAYOUT_CHECKS := placement,macros,grid,antenna,routing
+$(CI_LEVELS:%=ci-layout-%): ci-layout-%: ci-flow-%
+	$(call ci_step,$(MAKE) --no-print-directory gds LEVEL=$* && \
+	  $(call signoff_run,signoff/$*.toml,$(CI_DIR)/so_$(SHORT_$*)_layout,--only $(LAYOUT_CHECKS) \
+	    -D build=$(FLOW_BUILD)/$*$(if $(filter hcfar,$*), -D det=$(FLOW_BUILD)/hcfar_det)))
+
 # Constraints and taps on the placed design
 $(CI_LEVELS:%=ci-early-%): ci-early-%: ci-place-%
 	$(call ci_step,$(call signoff_run,signoff/$*.toml,$(CI_DIR)/so_$(SHORT_$*)_early,--early $(FLOW_BUILD)/$*/place.def \
 	    -D build=$(FLOW_BUILD)/$*$(if $(filter hcfar,$*), -D det=$(FLOW_BUILD)/hcfar_det)))
 
-# Equivalence of the synthesized netlist, and of the last one that the flow wrote, scan chains and all
+# Equivalence of the synthesized netlist, and of the routed one after the ECO, scan chains and all
 $(CI_LEVELS:%=ci-equivalence-%): ci-equivalence-%:
 	$(call ci_step,$(MAKE) --no-print-directory equivalence LEVEL=$*)
 
-$(CI_LEVELS:%=ci-equivalence-placed-%): ci-equivalence-placed-%: ci-place-%
-	$(call ci_step,$(MAKE) --no-print-directory equivalence LEVEL=$* EQUIV_STAGE=place)
+$(CI_LEVELS:%=ci-equivalence-routed-%): ci-equivalence-routed-%: ci-flow-%
+	$(call ci_step,$(MAKE) --no-print-directory equivalence LEVEL=$* EQUIV_STAGE=eco)
 
 $(CI_LEVELS:%=ci-floorplan-%): ci-floorplan-%: ci-place-%
 	$(call ci_step,$(MAKE) --no-print-directory check-floorplan LEVEL=$*)
@@ -424,7 +455,7 @@ $(CI_LEVELS:%=ci-floorplan-%): ci-floorplan-%: ci-place-%
 ci-sim-reset:
 	$(call ci_step,$(MAKE) --no-print-directory sim-reset)
 
-$(CI_LEVELS:%=ci-sim-scan-%): ci-sim-scan-%: ci-place-hcfar_det ci-place-%
+$(CI_LEVELS:%=ci-sim-scan-%): ci-sim-scan-%: ci-flow-hcfar_det ci-flow-%
 	$(call ci_step,$(MAKE) --no-print-directory sim-scan LEVEL=$*)
 
 clean-level:
