@@ -4,6 +4,8 @@ source flow/setup.tcl
 source flow/$level/setup.tcl
 
 read_libraries
+# Decap cells break the kit's rule M1.b, and the antenna repair would take them as load gates
+set_dont_use [get_lib_cells sg13g2_decap*]
 read_db $build/cts.odb
 set ::clock_tree_built 1
 read_constraints
@@ -73,6 +75,8 @@ if {$guards > 0} {
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# The router writes its congestion report only where there is congestion, so an old one goes first
+file delete -force $reports/grt_congestion.rpt
 global_route -allow_congestion -congestion_report_file $reports/grt_congestion.rpt
 estimate_parasitics -global_routing
 
