@@ -1,20 +1,19 @@
 # ECO stage on the routed database: the last hold and electrical misses, mended on extracted wires
 #
-# The routed level is timed on wires extracted with the kit's rules. Where an end misses hold by
-# less than eco_hold_target, or a pin breaks its slew, capacitance or fanout limit, the stage sizes
-# or adds cells there alone, with eco_limit_margin percent of each limit kept in hand, since the
-# flow's extraction and sign-off's part by a few picoseconds and femtofarads: every other cell is locked while the new ones are legalized, and only
-# the nets whose pins changed lose their wires and are routed again. Where nothing misses, the
-# routed database passes through unchanged.
+# Ends short of the hold target and pins near their slew or capacitance limit get cells sized or
+# added there alone. Every other cell stays locked while the new ones are legalized, and only the
+# nets whose pins changed are routed again. Where nothing needs mending, the route stands as it was.
 
 source flow/setup.tcl
 source flow/$level/setup.tcl
 
-# Ends under this hold slack (ns) are padded up to it, and pins within this share (percent) of
-# their slew or capacitance limit are mended. The first whole sign-off of the rebuilt partition
-# read an SRAM input 8 ps worse in hold than the flow's extraction did.
+# Ends under this hold slack (ns) are padded up to it, and pins within these shares (percent) of
+# their slew or capacitance limit are mended. The flow extracts nominal wires, while sign-off
+# takes 1.12 times their capacitance at the slow corner and 0.88 at the fast one: it read an SRAM
+# input 8 ps worse in hold and one buffer's load 0.2% over its limit where the flow saw neither.
 set eco_hold_target 0.04
-set eco_limit_margin 3
+set eco_cap_margin 12
+set eco_slew_margin 5
 
 read_libraries
 read_db $build/route.odb
@@ -44,30 +43,16 @@ file delete $summary
 extracted
 eco_figures $summary "routed, extracted"
 
-set hold [expr {min([sta::worst_slack -min -scene fast], [sta::worst_slack -min -scene slow])}]
-set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-  + [sta::max_fanout_violation_count]}]
-if {$hold >= $eco_hold_target && $limits == 0} {
-  set out [open $summary a]
-  puts $out "nothing to mend: the routed database passes through"
-  set routed [open $reports/route_summary.txt]
-  puts -nonewline $out [read $routed]
-  close $routed
-  close $out
-  write_db $build/eco.odb
-  write_def $build/eco.def
-  return
-}
-
-# The cells as routed: name, master and place
+# The cells as routed
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Repairs, with the fill taken out so that new cells find sites
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -hold -hold_margin $eco_hold_target -hold_missed_only -skip_cell_moves
 
 # New and resized cells move into free sites; every other cell stays locked where it is
@@ -75,7 +60,7 @@ set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -112,8 +97,16 @@ close $out
 
 filler_placement $fill_cells
 global_connect
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-set violations [detailed_route_num_drvs]
+
+# Where nothing changed, the route stands as it was
+if {[llength $changed] > 0} {
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  set violations [detailed_route_num_drvs]
+} else {
+  set violations [lindex [regexp -inline -line {^router violations\s+(\d+)} \
+    [read [set routed [open $reports/route_summary.txt]]]] 1]
+  close $routed
+}
 set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
 
 write_db $build/eco.odb
