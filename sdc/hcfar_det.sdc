@@ -67,12 +67,15 @@ set_load 0.010 [all_outputs]
 # the pin's edge, and the clock tree stage's repair meets the budgets with
 # the insertion delay counted.
 
-# Voxel input and the TREADYs of both output streams. The minimum of 0 means
-# that an input may change at the pin's edge, before the registers' clock has
-# arrived, so hold is repaired inside the partition.
+# Voxel input and the TREADYs of both output streams. The top's clock buffer
+# ahead of DET's aclk pin (0.29 ns at the slow corner in the first pass) lets
+# the top's inputs reach DET's pins before the edge at its clock pin, so the
+# minimum is -0.3 ns, and hold is repaired inside the partition rather than
+# by delay cells in the strip.
+set early_input -0.3
 set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser m_range_tready m_obj_tready}]
 set_input_delay -clock aclk -max 3.7 $stream_inputs
-set_input_delay -clock aclk -min 0.0 $stream_inputs
+set_input_delay -clock aclk -min $early_input $stream_inputs
 
 # Voxel TREADY and range map
 set range_outputs [get_ports {s_axis_tready m_range_tdata[*] m_range_tvalid m_range_tlast m_range_tuser}]
@@ -86,7 +89,7 @@ set_output_delay -clock aclk -min 0.0 $object_outputs
 
 # Scan chains
 set_input_delay -clock aclk -max 3.7 [get_ports {scan_in[*]}]
-set_input_delay -clock aclk -min 0.0 [get_ports {scan_in[*]}]
+set_input_delay -clock aclk -min $early_input [get_ports {scan_in[*]}]
 set_output_delay -clock aclk -max 4.1 [get_ports {scan_out[*]}]
 set_output_delay -clock aclk -min 0.0 [get_ports {scan_out[*]}]
 
