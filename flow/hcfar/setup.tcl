@@ -6,7 +6,7 @@ set signal_layers {Metal1 Metal5}
 
 # Floorplan
 set utilization 0.62
-set strip_height 60.0
+set strip_height 80.0
 set strip_margin 3.78
 set det_gap 10.0
 set trunk_gap 6.0
@@ -67,11 +67,14 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_fanout 8
 set cts_max_skew 0.12
 set cts_max_slew 0.25
+set cts_cluster_diameter 80.0
 set early_macros {}
 
 # Repair after the tree
+# The strip may hold only port buffers, registers, the sequencer and clamps, so hold repair
+# pads no end that already meets hold by 0.03 ns
 set setup_margin 0.05
-set hold_margin 0.10
+set hold_margin 0.03
 
 # Registers on port paths, for the skew figure
 set port_inputs {paddr* psel penable pwrite pwdata* scan_in*}

@@ -59,6 +59,15 @@ if {$core_height < $least_height} {
   puts "floorplan: the area asks for [format %.0f $core_height] um of height, the macro stacks for [format %.0f $least_height]"
   set core_height $least_height
 }
+# The chip's die is about 1.5:1 with its long edge south. The tiles fix DET's width, so DET is
+# made tall enough for the top's die, which adds the trunks across and the strip above and below,
+# to come out at chip_aspect; utilization then falls below the planned start
+set aspect_height [expr {($core_width + 2 * $core_margin_x + $top_extra_width) / $chip_aspect \
+  - $top_extra_height - 2 * $core_margin}]
+if {$core_height < $aspect_height} {
+  puts [format "floorplan: the area asks for %.0f um of height, the die's aspect for %.0f" $core_height $aspect_height]
+  set core_height $aspect_height
+}
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um" $cell_area $macro_area $core_width $core_height]
 

@@ -17,6 +17,12 @@ set channel_density 0.3
 set south_keep 100.0
 set labeler_gap 170.0
 
+# The chip's aspect, and what the top adds around DET: two supply trunks a side with their
+# spacing across, the always-on strip and the top margin in height
+set chip_aspect 1.5
+set top_extra_width 215.0
+set top_extra_height 90.0
+
 # Line-buffer and statistics macros are told apart by their instance names
 set line_buffer_pattern {*tile*}
 set statistics_pattern {*stat*}
@@ -68,6 +74,9 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_fanout 8
 set cts_max_skew 0.12
 set cts_max_slew 0.25
+# A leaf cluster spanning the back-to-back statistics macros drove 7 registers on both sides of
+# them at 236 ps of slew at the typical corner; clusters now span at most this many microns
+set cts_cluster_diameter 80.0
 set early_macros {RM_IHPSG13_*}
 
 # The macros' clock branch leads their read registers by about 0.4 ns, which the SRAM read path
