@@ -167,7 +167,7 @@ $(B)/eco.odb: $(B)/eco.sha
 
 # Final DEF and GDS, streamed with the kit's layouts of cells and macros
 $(B)/final.def: $(B)/eco.odb
-	cp $(B)/eco.def $@
+	cp $(B)/eco.def $@.tmp && mv $@.tmp $@
 
 $(B)/final.gds: $(B)/final.def scripts/def2gds.py $(GDS_FILES)
 	@echo "GDS of $(LEVEL), log in $(B)/logs/gds.log"
@@ -247,13 +247,17 @@ SRAM_MODELS := $(SRAMS:%=$(KIT)/sg13g2_sram/verilog/%.v) \
 GATE_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SRAM_MODELS)
 SCAN_CELLS  := sg13g2_sdfrbp
 
-# No control output of hcfar is unknown after reset and power-up, on the synthesized netlists
+# No control output of hcfar is unknown after reset and power-up, on a stage's netlists (the final
+# ones after the ECO unless RESET_STAGE says otherwise)
+RESET_STAGE ?= eco
+reset_build  = $(if $(filter synth,$(RESET_STAGE)),synth,netlist STAGE=$(RESET_STAGE))
+
 sim-reset:
-	@$(MAKE) --no-print-directory synth LEVEL=hcfar_det
-	@$(MAKE) --no-print-directory synth LEVEL=hcfar
+	@$(MAKE) --no-print-directory $(reset_build) LEVEL=hcfar_det
+	@$(MAKE) --no-print-directory $(reset_build) LEVEL=hcfar
 	@mkdir -p $(SIM_DIR)
-	@echo "reset simulation of the synthesized netlists, log in $(SIM_DIR)/reset_x.log"
-	@$(call simulate_netlist,reset_x_tb,tb/gates/reset_x_tb.sv $(FLOW_BUILD)/hcfar/synth.v $(FLOW_BUILD)/hcfar_det/synth.v,$(GATE_MODELS)) \
+	@echo "reset simulation of the $(RESET_STAGE) netlists, log in $(SIM_DIR)/reset_x.log"
+	@$(call simulate_netlist,reset_x_tb,tb/gates/reset_x_tb.sv $(FLOW_BUILD)/hcfar/$(RESET_STAGE).v $(FLOW_BUILD)/hcfar_det/$(RESET_STAGE).v,$(GATE_MODELS)) \
 	  > $(SIM_DIR)/reset_x.log 2>&1; status=$$?; \
 	  [ $$status -eq 0 ] && grep "^reset-x PASS" $(SIM_DIR)/reset_x.log || { tail -20 $(SIM_DIR)/reset_x.log; exit 1; }
 
@@ -452,7 +456,7 @@ $(CI_LEVELS:%=ci-equivalence-routed-%): ci-equivalence-routed-%: ci-flow-%
 $(CI_LEVELS:%=ci-floorplan-%): ci-floorplan-%: ci-place-%
 	$(call ci_step,$(MAKE) --no-print-directory check-floorplan LEVEL=$*)
 
-ci-sim-reset:
+ci-sim-reset: ci-flow-hcfar_det ci-flow-hcfar
 	$(call ci_step,$(MAKE) --no-print-directory sim-reset)
 
 $(CI_LEVELS:%=ci-sim-scan-%): ci-sim-scan-%: ci-flow-hcfar_det ci-flow-%
