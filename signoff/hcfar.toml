@@ -1,6 +1,8 @@
 # Haworthia-CFAR top level: the always-on strip around the hardened u_det
 include = "signoff/hcfar.limits.toml"
 design = "design.json"
+# Over 100,000 cells and 18 SRAMs: every tool gets three times its time-out.
+patience = 3
 
 # Views of the kit
 # The flow builds with the kit's own technology LEF, whose TopMetal1 pitch and
@@ -103,3 +105,10 @@ reason = "the flow swaps the strip's flops for scan flops and stitches the alway
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
 reason = "word-aligned registers ignore paddr[1:0], and no writable register is wider than 16 bits"
+
+# Decks
+# The kit's main rules run in full; its extra rules are left out, as a release
+# of over 10,000 cells leaves them out. With them the partition's DRC had not
+# ended after an hour (runs/2026-12-21-first-signoff.rst).
+[decks]
+extra_rules = false
