@@ -1,17 +1,20 @@
-# ECO stage on the routed database: the last hold and electrical misses, mended on extracted wires
+# ECO stage on the routed database: the last timing and electrical misses, on extracted wires
 #
-# Ends short of the hold target and pins near their slew or capacitance limit get cells sized or
-# added there alone. Every other cell stays locked while the new ones are legalized, and only the
-# nets whose pins changed are routed again. Where nothing needs mending, the route stands as it was.
+# Ends short of the setup or hold target and pins near their slew or capacitance limit get cells
+# sized or added there alone. Every other cell stays locked while the new ones are legalized, and
+# only the nets whose pins changed are routed again. Where nothing needs mending, the route stands
+# as it was.
 
 source flow/setup.tcl
 source flow/$level/setup.tcl
 
-# Ends under this hold slack (ns) are padded up to it, and pins within these shares (percent) of
-# their slew or capacitance limit are mended. The flow extracts nominal wires, while sign-off
-# takes 1.12 times their capacitance at the slow corner and 0.88 at the fast one: it read an SRAM
-# input 8 ps worse in hold and one buffer's load 0.2% over its limit where the flow saw neither.
+# Ends under these hold and setup slacks (ns) are repaired up to them, and pins within these
+# shares (percent) of their slew or capacitance limit are mended. The flow extracts nominal wires,
+# while sign-off takes 1.12 times their capacitance at the slow corner and 0.88 at the fast one:
+# it read an SRAM input 8 ps worse in hold and one buffer's load 0.2% over its limit where the
+# flow saw neither.
 set eco_hold_target 0.04
+set eco_setup_target 0.08
 set eco_cap_margin 12
 set eco_slew_margin 5
 
@@ -53,6 +56,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $eco_setup_target -skip_cell_moves
 repair_timing -hold -hold_margin $eco_hold_target -hold_missed_only -skip_cell_moves
 
 # New and resized cells move into free sites; every other cell stays locked where it is
