@@ -308,21 +308,24 @@ endif
 	  || { grep "^poweroff" $(POWEROFF_DIR)/poweroff.log || tail -5 $(POWEROFF_DIR)/poweroff.log; exit 1; }
 
 # Flat timing of hcfar with hcfar_det's netlist inside, in every mode at the slow and fast corners,
-# one session each; any negative slack fails. Each level's source is its final netlist with its
-# parasitics of each corner, or until those exist a saved stage (route extracted, cts or place
-# estimated) or synth (no wires).
+# one session each; any negative slack fails. Each level's source is signoff (the final netlist and
+# the parasitics of each corner that its last whole sign-off run wrote), or a saved stage of the flow
+# (eco or route extracted, cts or place estimated), or synth (no wires).
 FLAT_DIR              := $(FLOW_BUILD)/flat
 FLAT_MODES            ?= func detoff shift
 FLAT_CORNERS          ?= slow fast
-FLAT_SOURCE_hcfar     ?= final
-FLAT_SOURCE_hcfar_det ?= final
+FLAT_SOURCE_hcfar     ?= signoff
+FLAT_SOURCE_hcfar_det ?= signoff
+SIGNOFF_OUT           ?= build/signoff
 FLAT_LIBS_slow        := $(call lib_files,slow_1p08V_125C,slow_1p08V_125C)
 FLAT_LIBS_fast        := $(call lib_files,fast_1p32V_m40C,fast_1p32V_m55C)
+FLAT_SPEF_slow        := slow_1p08V_125C
+FLAT_SPEF_fast        := fast_1p32V_m40C
 
 # $(call flat_netlist,level) and $(call flat_spef,level,corner)
-flat_stage   = $(filter-out final synth,$(FLAT_SOURCE_$(1)))
-flat_netlist = $(if $(call flat_stage,$(1)),$(FLAT_DIR)/$(1)/$(FLAT_SOURCE_$(1)).v,$(FLOW_BUILD)/$(1)/$(FLAT_SOURCE_$(1)).v)
-flat_spef    = $(if $(call flat_stage,$(1)),$(FLAT_DIR)/$(1)/$(FLAT_SOURCE_$(1)).spef,$(if $(filter final,$(FLAT_SOURCE_$(1))),$(FLOW_BUILD)/$(1)/final_$(2).spef))
+flat_stage   = $(filter-out signoff synth,$(FLAT_SOURCE_$(1)))
+flat_netlist = $(if $(call flat_stage,$(1)),$(FLAT_DIR)/$(1)/$(FLAT_SOURCE_$(1)).v,$(if $(filter signoff,$(FLAT_SOURCE_$(1))),$(SIGNOFF_OUT)/$(1)/layout/final.v,$(FLOW_BUILD)/$(1)/synth.v))
+flat_spef    = $(if $(call flat_stage,$(1)),$(FLAT_DIR)/$(1)/$(FLAT_SOURCE_$(1)).spef,$(if $(filter signoff,$(FLAT_SOURCE_$(1))),$(SIGNOFF_OUT)/$(1)/parasitics/$(FLAT_SPEF_$(2)).spef))
 flat_unknown_corners = $(strip $(foreach corner,$(FLAT_CORNERS),$(if $(FLAT_LIBS_$(corner)),,$(corner))))
 flat_trees   = $(if $(filter-out place synth,$(FLAT_SOURCE_hcfar) $(FLAT_SOURCE_hcfar_det)),1,0)
 flat_inputs  = $(call flat_netlist,hcfar) $(call flat_netlist,hcfar_det) \
