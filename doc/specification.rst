@@ -16,7 +16,7 @@ The block is built in IHP SG13G2. It runs from one core clock, ``aclk``, at
 127.5 MHz (7.843 ns), and its APB registers from ``pclk`` at 50 MHz. Everything
 except the registers, the power sequencer and the output clamps sits on the
 switched rail VDD_DET, in the detector partition ``hcfar_det`` (DET). The top
-level ``hcfar`` adds a 60 um always-on strip on VDD_AO along its south edge.
+level ``hcfar`` adds an 80 um always-on strip on VDD_AO along its south edge.
 Ports, pin order and registers are in the interface document.
 
 Rate and lanes
@@ -721,7 +721,7 @@ Floorplan
 =========
 
 The floorplan follows the data flow from the fabric on the south edge. The
-figures are those of the first routed pass (records in ``runs/``).
+figures are those of the routed layout in ``runs/2026-12-21-budgets.rst``.
 
 .. list-table:: outlines
    :header-rows: 1
@@ -730,18 +730,20 @@ figures are those of the first routed pass (records in ``runs/``).
      - size
      - note
    * - DET
-     - 3,653.3 x 2,007.2 um
-     - core 3,637.9 x 1,992.1 um at 62.9% utilization (cells, scan flops and
+     - 3,653.3 x 2,491.0 um
+     - core 3,637.9 x 2,475.9 um at 50.6% utilization (cells, scan flops and
        macros over the core)
    * - top die
-     - 3,837.1 x 2,079.0 um (1.85:1)
-     - DET at (91.7, 60.5) um, the always-on strip below it
+     - 3,865.0 x 2,581.7 um (1.50:1)
+     - DET at (105.6, 83.2) um, the always-on strip below it
    * - always-on strip
-     - 60 um high, along the south edge
-     - registers, sequencer, clamps and one buffer a port
+     - 80 um high, along the south edge
+     - registers, sequencer, clamps and one buffer a port (the strip's scan
+       input gets its buffer from the ECO's hold repair)
    * - east and west margins
-     - about 92 um a side
-     - a VDD_DET and a VSS trunk on TopMetal1 each, with their spacing
+     - 106 um a side
+     - a VDD_DET and a VSS trunk on TopMetal1 each, 40 um wide, with their
+       spacing
 
 The four line-buffer tiles stand side by side across DET's north half, three
 512x64 macros each, all in R0 or MX with their pins on the bottom edge. In a
@@ -765,11 +767,18 @@ control pins (``cfg_``, ``sts_``, reset and scan) at the west end of the same
 edge. ``aclk`` enters where the fabric's order puts it (x = 1,428 um), and the
 clock tree's root buffer stands at that pin.
 
-The planned 1.5:1 is not met. Four 784 um tiles with their channels fix DET's
-width at about 3,650 um, and at 62% its height follows from the area, so the
-die is 1.85:1; about 1.5:1 would need DET near 53% utilization. The die and
-DET outlines were set after the trunks were sized from the top's IR share, as
-the second review asked, and the aspect stands open in ``signoff/pending``.
+Four 784 um tiles with their channels fix DET's width at about 3,650 um. At
+the planned 62% its height would follow from the area (1,990 um) and the die
+would be 1.85:1, so DET's core is made tall enough for the top's die to come
+out at 1.5:1 instead (``chip_aspect`` in the flow's settings), and its
+utilization falls to 50.6%. The extra height lies between the tiles and the
+labeler group, where the lanes' logic stands. The top's trunks are sized from
+DET's height, so they are set first and the die around them.
+
+The strip was first 60 um high. At its west end DET's status and
+configuration pins meet the register file and the APB wires from the west
+edge, and there detailed routing left 521 violations; at 80 um it routes
+clean.
 
 Power grid
 ----------
@@ -779,8 +788,8 @@ pins on its south edge under the top's two south ground taps. Inside DET the
 sideways sheet is TopMetal1 drawn east-west at 12% of the pitch a net (8%
 dropped 1.63% with the taps' spread), tied to the rows by Metal4 straps, and
 each macro's Metal4 supply pins are crossed by Metal5 straps. The top draws
-34 um trunks along the east and west edges from the taps, sized from its 0.3%
-share of the drop at 211 mW, and 94 um is kept on each side for a trunk of
+40 um trunks along the east and west edges from the taps, sized from its 0.3%
+share of the drop at 211 mW, and 106 um is kept on each side for a trunk of
 each net and their spacing. The flow's grid estimate with the taps as sources
 gives DET 1.12% on VDD_DET and 0.74% on VSS; sign-off, feeding DET over its
 pins, gives 0.19% and 0.18% at the workload's 193 mW.
