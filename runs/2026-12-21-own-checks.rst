@@ -39,6 +39,12 @@ build folders and are not committed.
    * - ``make flat-timing``
      - the placed top without a clock tree (a real miss, not a planted one)
      - hold -0.365 ns at the fast corner on pclk paths; the target fails
+   * - ``scripts/check_route.py`` (routed level against ``signoff/pending``)
+     - the top's route reports with the pending row for its output setup
+       taken out; a copy of DET's route reports with the router violations in
+       its summary set to 3
+     - exit 1: ``FAIL output_setup/func/slow -0.710 ns at scan_out[8], not
+       listed`` (10 unlisted failures); ``FAIL 3 router violations``
    * - ``model/test_model.py``
      - 14 deliberate faults in a scratch copy of the model (for example
        ``>=`` in the compare, truncated GO and SO means, the highest root
