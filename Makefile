@@ -475,8 +475,10 @@ tcl:
 
 # Layout pictures for the documents, reduced from the flow's own pictures
 doc-images:
+	@$(MAKE) --no-print-directory LEVEL=hcfar_det $(FLOW_BUILD)/hcfar_det/eco.png $(FLOW_BUILD)/hcfar_det/place.png
+	@$(MAKE) --no-print-directory LEVEL=hcfar $(FLOW_BUILD)/hcfar/eco.png
 	@mkdir -p doc/images
-	convert build/flow/hcfar_det/route.png -resize 640x -colors 64 PNG8:doc/images/hcfar_det_route.png
-	convert build/flow/hcfar_det/place.png -resize 640x -colors 64 PNG8:doc/images/hcfar_det_place.png
-	convert build/flow/hcfar/route.png -resize 640x -colors 32 PNG8:doc/images/hcfar_route.png
+	convert $(FLOW_BUILD)/hcfar_det/eco.png -resize 640x -colors 64 PNG8:doc/images/hcfar_det_route.png
+	convert $(FLOW_BUILD)/hcfar_det/place.png -resize 640x -colors 64 PNG8:doc/images/hcfar_det_place.png
+	convert $(FLOW_BUILD)/hcfar/eco.png -resize 640x -colors 32 PNG8:doc/images/hcfar_route.png
 .PHONY: doc-images
