@@ -338,16 +338,18 @@ flat_prepare = $(if $(call flat_stage,$(1)), \
 	LIBS_SLOW="$(FLAT_LIBS_slow)" $(call layout,flow/level_parasitics.tcl,$(FLAT_DIR)/logs/$(1).log) > /dev/null 2>&1 \
 	  || { tail -20 $(FLAT_DIR)/logs/$(1).log; exit 1; };)
 
-# $(call flat_session,mode,corner): one timing session, whose summary line joins the table
-flat_session = echo "flat timing of $(1) at $(2), log in $(FLAT_DIR)/logs/$(1)_$(2).log"; \
-	rm -f $(FLAT_DIR)/reports/$(1)_$(2).txt; \
-	SIGNOFF_MODE=$(1) CORNER=$(2) FLAT_REPORTS=$(FLAT_DIR)/reports FLAT_LIBS="$(FLAT_LIBS_$(2))" \
+# $(call flat_session,mode,corner,budgets): one timing session, whose summary line joins the table
+FLAT_PORT_CLOCKS ?= aclk
+flat_session = echo "flat timing of $(1) at $(2) with $(3) budgets, log in $(FLAT_DIR)/logs/$(1)_$(2)_$(3).log"; \
+	rm -f $(FLAT_DIR)/reports/$(1)_$(2)_$(3).txt; \
+	SIGNOFF_MODE=$(1) CORNER=$(2) FLAT_BUDGETS=$(3) FLAT_PORT_CLOCKS="$(FLAT_PORT_CLOCKS)" \
+	FLAT_REPORTS=$(FLAT_DIR)/reports FLAT_LIBS="$(FLAT_LIBS_$(2))" \
 	FLAT_TOP_NETLIST=$(call flat_netlist,hcfar) FLAT_DET_NETLIST=$(call flat_netlist,hcfar_det) \
 	FLAT_TOP_SPEF="$(call flat_spef,hcfar,$(2))" FLAT_DET_SPEF="$(call flat_spef,hcfar_det,$(2))" \
 	FLAT_PROPAGATED=$(flat_trees) SDC_FILE=$(SDC_hcfar) \
-	$(call layout,flow/flat_timing.tcl,$(FLAT_DIR)/logs/$(1)_$(2).log) > /dev/null 2>&1 \
-	  && test -f $(FLAT_DIR)/reports/$(1)_$(2).txt || { tail -20 $(FLAT_DIR)/logs/$(1)_$(2).log; exit 1; }; \
-	cat $(FLAT_DIR)/reports/$(1)_$(2).txt >> $(FLAT_DIR)/summary.txt;
+	$(call layout,flow/flat_timing.tcl,$(FLAT_DIR)/logs/$(1)_$(2)_$(3).log) > /dev/null 2>&1 \
+	  && test -f $(FLAT_DIR)/reports/$(1)_$(2)_$(3).txt || { tail -20 $(FLAT_DIR)/logs/$(1)_$(2)_$(3).log; exit 1; }; \
+	cat $(FLAT_DIR)/reports/$(1)_$(2)_$(3).txt >> $(FLAT_DIR)/summary.txt;
 
 flat-timing:
 	@test -z "$(flat_unknown_corners)" || { echo "flat timing: no libraries for corner $(flat_unknown_corners)" >&2; exit 1; }
@@ -355,10 +357,10 @@ flat-timing:
 	@$(call flat_prepare,hcfar) $(call flat_prepare,hcfar_det) true
 	@for file in $(flat_inputs); do test -f $$file || { echo "flat timing: $$file is missing" >&2; exit 1; }; done
 	@echo "flat timing: hcfar from $(FLAT_SOURCE_hcfar), hcfar_det from $(FLAT_SOURCE_hcfar_det)" > $(FLAT_DIR)/summary.txt
-	@printf '%-8s %-6s %9s %10s %9s %10s\n' mode corner setup_wns setup_tns hold_wns hold_tns >> $(FLAT_DIR)/summary.txt
-	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner))))
+	@printf '%-8s %-6s %-5s %9s %10s %9s %10s %s\n' mode corner from setup_wns setup_tns hold_wns hold_tns groups >> $(FLAT_DIR)/summary.txt
+	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(foreach budgets,port mean,$(call flat_session,$(mode),$(corner),$(budgets)))))
 	@cat $(FLAT_DIR)/summary.txt
-	@awk 'NR > 2 && ($$3 < 0 || $$5 < 0) { failed = 1 } END { exit failed }' $(FLAT_DIR)/summary.txt \
+	@awk 'NR > 2 && ($$4 < 0 || $$6 < 0) { failed = 1 } END { exit failed }' $(FLAT_DIR)/summary.txt \
 	  || { echo "flat timing: negative slack, reports in $(FLAT_DIR)/reports" >&2; exit 1; }
 
 # Stages still to be written fail rather than pass

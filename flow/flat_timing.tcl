@@ -29,10 +29,19 @@ proc read_parasitics {} {
 
 # Once a clock tree stands, the constraints count port budgets from the mean register arrival, so
 # the parasitics come first. The SDC's loads are timed wrongly until the parasitics are read again.
-set ::clock_tree_built $::env(FLAT_PROPAGATED)
+#
+# The top alone has no aclk register, so there its aclk budgets count from the aclk port, while
+# flat they would count from DET's registers, 1.7 to 2.1 ns later. Each mode and corner therefore
+# takes two sessions: FLAT_BUDGETS=port reads the constraints as before a tree, so that every
+# budget counts from its clock's port, and judges the paths of the clocks in FLAT_PORT_CLOCKS;
+# FLAT_BUDGETS=mean reads them with the tree, as the top's sign-off does for pclk, and judges every
+# other path group.
+set budgets $::env(FLAT_BUDGETS)
+set port_clocks $::env(FLAT_PORT_CLOCKS)
+set ::clock_tree_built [expr {$budgets eq "mean" ? $::env(FLAT_PROPAGATED) : 0}]
 read_parasitics
 read_sdc $::env(SDC_FILE)
-if {$::clock_tree_built} {
+if {$::env(FLAT_PROPAGATED)} {
   set_propagated_clock [all_clocks]
 }
 
@@ -48,17 +57,47 @@ set_false_path -hold -through $into_det
 
 read_parasitics
 
-# Reports
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
-  > $prefix.setup.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
-  > $prefix.hold.rpt
+# Reports of the path groups that this session judges
+set judged {}
+foreach group [sta::path_group_names] {
+  if {$group ne "unconstrained" && ($budgets eq "port") == ($group in $port_clocks)} {
+    lappend judged $group
+  }
+}
+set prefix ${prefix}_$budgets
+proc group_figures {side groups} {
+  set worst 1e9
+  set total 0.0
+  foreach group $groups {
+    foreach end [find_timing_paths -path_delay $side -path_group [list $group] -group_path_count 100000 \
+      -endpoint_path_count 1 -sort_by_slack] {
+      set slack [sta::time_sta_ui [$end slack]]
+      set worst [expr {min($worst, $slack)}]
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+      }
+    }
+  }
+  return [list $worst $total]
+}
+set setup_rpt [open $prefix.setup.rpt w]
+set hold_rpt [open $prefix.hold.rpt w]
+close $setup_rpt
+close $hold_rpt
+foreach group $judged {
+  report_checks -path_delay max -path_group [list $group] -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} >> $prefix.setup.rpt
+  report_checks -path_delay min -path_group [list $group] -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} >> $prefix.hold.rpt
+}
 check_setup -verbose > $prefix.check.rpt
 
-set setup_wns [sta::worst_slack -max]
-set setup_tns [sta::total_negative_slack -max]
-set hold_wns [sta::worst_slack -min]
-set hold_tns [sta::total_negative_slack -min]
+if {[llength $judged] == 0} {
+  error "flat timing: no path group to judge with $budgets budgets"
+}
+lassign [group_figures max $judged] setup_wns setup_tns
+lassign [group_figures min $judged] hold_wns hold_tns
 set summary [open $prefix.txt w]
-puts $summary [format "%-8s %-6s %9.3f %10.3f %9.3f %10.3f" $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+puts $summary [format "%-8s %-6s %-5s %9.3f %10.3f %9.3f %10.3f %s" $mode $corner $budgets \
+  $setup_wns $setup_tns $hold_wns $hold_tns [join $judged ,]]
 close $summary
