@@ -105,6 +105,12 @@ dict for {net taps} $supply_taps {
 add_pdn_connect -grid strip -layers {Metal1 Metal4}
 add_pdn_connect -grid strip -layers {Metal4 Metal5}
 add_pdn_connect -grid strip -layers {Metal5 TopMetal1}
+# A trunk's two straps, as {x0 x1} pairs
+proc trunk_straps {x} {
+  set strap [expr {($::trunk_width - $::trunk_slit) / 2}]
+  return [list [list $x [expr {$x + $strap}]] [list [expr {$x + $::trunk_width - $strap}] [expr {$x + $::trunk_width}]]]
+}
+
 set ao_strap [expr {$strip_bottom + $strap_pitch / 4}]
 set ground_strap [expr {$ao_strap + $strap_pitch / 2}]
 
@@ -113,8 +119,12 @@ set det_top [expr {$det_y + $det_height}]
 dict for {side_name places} $trunks {
   set vdd [dict get $places VDD_DET]
   set vss [dict get $places VSS]
-  supply_box VDD_DET $top_metal $vdd $det_y [expr {$vdd + $trunk_width}] $det_top
-  supply_box VSS $top_metal $vss [expr {$ground_strap - $strip_strap_width / 2}] [expr {$vss + $trunk_width}] $det_top
+  foreach strap [trunk_straps $vdd] {
+    supply_box VDD_DET $top_metal [lindex $strap 0] $det_y [lindex $strap 1] $det_top
+  }
+  foreach strap [trunk_straps $vss] {
+    supply_box VSS $top_metal [lindex $strap 0] [expr {$ground_strap - $strip_strap_width / 2}] [lindex $strap 1] $det_top
+  }
 
   # The strip's ground strap runs out under the VSS trunk
   set low [expr {$ground_strap - $strip_strap_width / 2}]
@@ -124,7 +134,9 @@ dict for {side_name places} $trunks {
   } else {
     supply_box VSS $metal5 [expr {$det_x + $det_width - $tie_pitch / 2}] $low [expr {$vss + $trunk_width}] $high
   }
-  supply_vias VSS $vss $low [expr {$vss + $trunk_width}] $high
+  foreach strap [trunk_straps $vss] {
+    supply_vias VSS [lindex $strap 0] $low [lindex $strap 1] $high
+  }
 }
 
 # DET's supply pins on its east and west edges: VDD_DET joins the inner trunk on TopMetal1,
@@ -162,7 +174,9 @@ foreach mterm [[$det getMaster] getMTerms] {
           set overlap -1.0
         }
         if {$net eq "VDD_DET"} {
-          supply_box VDD_DET $top_metal [expr {min($inner_face, $edge + $overlap)}] $y0 [expr {max($inner_face, $edge + $overlap)}] $y1
+          # The stub crosses both straps of the trunk and joins them
+          set outer_face [expr {$side_name eq "west" ? $vdd : $vdd + $trunk_width}]
+          supply_box VDD_DET $top_metal [expr {min($outer_face, $edge + $overlap)}] $y0 [expr {max($outer_face, $edge + $overlap)}] $y1
         } else {
           set stub_end [expr {$side_name eq "west" ? $inner_face + $trunk_gap / 2 : $inner_face - $trunk_gap / 2}]
           supply_box VSS $top_metal [expr {min($stub_end, $edge + $overlap)}] $y0 [expr {max($stub_end, $edge + $overlap)}] $y1
@@ -171,8 +185,27 @@ foreach mterm [[$det getMaster] getMTerms] {
           supply_box VSS $metal5 [expr {min($far, $near)}] [expr {$middle - $bridge_width / 2}] \
             [expr {max($far, $near)}] [expr {$middle + $bridge_width / 2}]
           supply_vias VSS [expr {min($stub_end, $near)}] $y0 [expr {max($stub_end, $near)}] $y1
-          supply_vias VSS $vss $y0 [expr {$vss + $trunk_width}] $y1
+          foreach strap [trunk_straps $vss] {
+            supply_vias VSS [lindex $strap 0] $y0 [lindex $strap 1] $y1
+          }
+          supply_box VSS $top_metal $vss $y0 [expr {$vss + $trunk_width}] $y1
         }
+      }
+    }
+  }
+}
+
+# Centres of DET's pin rows of each net on its west edge
+set pin_rows [dict create VDD_DET {} VSS {}]
+foreach mterm [[$det getMaster] getMTerms] {
+  set net [$mterm getName]
+  if {$net ni {VDD_DET VSS}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[[$shape getTechLayer] getName] eq "TopMetal1" && [$shape xMin] <= 0} {
+        dict lappend pin_rows $net [expr {$det_y + [microns [expr {([$shape yMin] + [$shape yMax]) / 2}]]}]
       }
     }
   }
@@ -196,9 +229,23 @@ dict for {net taps} $supply_taps {
         }
       }
     } else {
+      # A tap stands midway between two of DET's pin rows of its net, which cross the trunk: a pad
+      # that touched a row would make a shape over 30 um in both directions
       set x [dict get [dict get $trunks $edge] $net]
       set y [expr {$det_y + $fraction * $det_height}]
+      set rows [lsort -real [dict get $pin_rows $net]]
+      for {set row 1} {$row < [llength $rows]} {incr row} {
+        set low [lindex $rows [expr {$row - 1}]]
+        set high [lindex $rows $row]
+        if {$y >= $low && $y <= $high} {
+          set y [expr {($low + $high) / 2}]
+          break
+        }
+      }
+      set y [snap $y 0.01]
       set pad [list $x [expr {$y - $tap_size / 2}] [expr {$x + $trunk_width}] [expr {$y + $tap_size / 2}]]
+      # Drawn across the slit, so that the pin is metal throughout and joins both straps
+      supply_box $net $top_metal {*}$pad
     }
     lappend tap_pins $net "${net}_tap$tap_index" $pad
   }

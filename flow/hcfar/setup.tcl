@@ -32,7 +32,10 @@ set rail_width 0.44
 set tie_width 2.0
 set tie_pitch 100.0
 set strip_strap_width 12.0
-set bridge_width 40.0
+# Metal5 and TopMetal1 need slits over 30 um of width, so no supply shape is wider: the bridges
+# and tap pads stay under it, and each trunk is drawn as two straps with a slit between them
+set bridge_width 24.0
+set trunk_slit 4.0
 
 # Supply taps of the chip: fractions of the trunks' length on the east and west edges, of the
 # die's width on the south edge
@@ -41,7 +44,7 @@ set supply_taps {
   VSS {east 0.375 east 0.625 west 0.375 west 0.625 south 0.3 south 0.7}
   VDD_AO {south 0.2 south 0.4 south 0.6 south 0.8}
 }
-set tap_size 40.0
+set tap_size 28.0
 
 # Scan: the always-on chain alone, DET stitches its own
 set scan_chains {16}
