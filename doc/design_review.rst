@@ -7,8 +7,10 @@ it: area and pin counts against the floorplan, budgets across the boundary and
 the corners, the clock and power plans, and the design's own hazards. A second
 review of the plan added six cases (R1 to R6). Every finding below held for
 the plan as written, and the specification carries its fix. The last column
-names the bench run, script or flow run that covers it; a run that needs a
-layout is marked as due at the first full pass.
+names the bench run, script or flow run that covers it. A run that needs a
+layout is marked as due at the first full pass; each of those has since been
+run on the final layout of both levels and passes
+(``runs/2026-12-21-second-pass.rst``).
 
 .. list-table:: findings
    :header-rows: 1
@@ -160,5 +162,6 @@ layout is marked as due at the first full pass.
      - high
      - The trunks are sized from the IR budget first and reserved on both
        sides; the die and DET outlines follow.
-     - top floorplan and grid estimate (``runs/``); sign-off ir at the top
-       (first full pass)
+     - top floorplan (40 um trunks, 106 um a side); sign-off ir at the top
+       with DET's current, VDD_DET 0.08% and VSS 0.23%
+       (``runs/2026-12-21-second-pass.rst``)

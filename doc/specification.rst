@@ -721,7 +721,7 @@ Floorplan
 =========
 
 The floorplan follows the data flow from the fabric on the south edge. The
-figures are those of the routed layout in ``runs/2026-12-21-budgets.rst``.
+figures are those of the routed layout in ``runs/2026-12-21-second-pass.rst``.
 
 .. list-table:: outlines
    :header-rows: 1
@@ -742,8 +742,8 @@ figures are those of the routed layout in ``runs/2026-12-21-budgets.rst``.
        input gets its buffer from the ECO's hold repair)
    * - east and west margins
      - 106 um a side
-     - a VDD_DET and a VSS trunk on TopMetal1 each, 40 um wide, with their
-       spacing
+     - a VDD_DET and a VSS trunk on TopMetal1 each, 40 um wide in two straps,
+       with their spacing
 
 The four line-buffer tiles stand side by side across DET's north half, three
 512x64 macros each, all in R0 or MX with their pins on the bottom edge. In a
@@ -790,9 +790,40 @@ dropped 1.63% with the taps' spread), tied to the rows by Metal4 straps, and
 each macro's Metal4 supply pins are crossed by Metal5 straps. The top draws
 40 um trunks along the east and west edges from the taps, sized from its 0.3%
 share of the drop at 211 mW, and 106 um is kept on each side for a trunk of
-each net and their spacing. The flow's grid estimate with the taps as sources
-gives DET 1.12% on VDD_DET and 0.74% on VSS; sign-off, feeding DET over its
-pins, gives 0.19% and 0.18% at the workload's 193 mW.
+each net and their spacing. DET's VSS pins reach the outer trunk on Metal5
+bridges under the VDD_DET trunk.
+
+The kit asks for slits in Metal5 and TopMetal1 wider than 30 um, so no supply
+shape of the top is: each trunk is two 18 um straps with a 4 um slit, joined
+at every DET pin row and tap, the bridges are 24 um high and the tap pads
+28 um wide. A trunk tap stands midway between two of DET's pin rows of its
+net. DET's two south VSS pins are still 40 um wide (listed in
+``signoff/pending``).
+
+.. list-table:: static drop at the workload's power, sign-off's ir check
+   :header-rows: 1
+
+   * - level
+     - VDD_DET
+     - VSS
+     - VDD_AO
+     - limit
+   * - DET (192 mW)
+     - 0.19%
+     - 0.16%
+     -
+     - 1.3%
+   * - top, with DET's current
+     - 0.08%
+     - 0.23%
+     - 0.10%
+     - 0.3%
+
+At 1.25 times that power static drop scales with the current, so DET gives
+0.24% and 0.20% and the top 0.10%, 0.29% and 0.13%, together at most 0.49%
+against the requirement's 2%. The flow's own estimate reads more for DET
+(1.05% and 0.68% at 211 mW): it feeds DET at 36 and 38 points along its
+edges, while sign-off feeds it over the whole of its 54 and 56 pin shapes.
 
 Timing budgets
 ==============
@@ -865,7 +896,7 @@ comes out of them inside DET:
 The first top-level pass, on DET's views built with budgets counted from the
 mean arrival, missed setup by up to 0.92 ns on DET's outputs and needed hold
 delay cells in the strip (record ``runs/2026-12-21-top-route.rst``); the record
-``runs/2026-12-21-budgets.rst`` gives the pass on the budgets above.
+``runs/2026-12-21-second-pass.rst`` gives the pass on the budgets above.
 
 Scan costs about 0.18 ns a path at the slow corner.
 

@@ -37,8 +37,11 @@ build folders and are not committed.
      - ``m_obj_tvalid`` unknown and not clamped in all 1,837 checks with DET
        off; make exits 2
    * - ``make flat-timing``
-     - the placed top without a clock tree (a real miss, not a planted one)
-     - hold -0.365 ns at the fast corner on pclk paths; the target fails
+     - the placed top without a clock tree (a real miss, not a planted one),
+       with sign-off's final DET netlist; run again after the two sessions a
+       mode and corner were added
+     - hold -0.365 ns at the fast corner on pclk paths, and -0.273 ns with the
+       two sessions; the target fails
    * - ``scripts/check_route.py`` (routed level against ``signoff/pending``)
      - the top's route reports with the pending row for its output setup
        taken out; a copy of DET's route reports with the router violations in

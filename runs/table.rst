@@ -183,3 +183,43 @@ count is the router's. Area is the core.
      - 0
      - 7.98
      - 2026-12-21-first-signoff
+   * - hcfar_det
+     - 22908d2
+     - detailed route, pin budgets, 1.83:1
+     - +0.226
+     - 0
+     - +0.003
+     - 51
+     - 0
+     - 7.25
+     - 2026-12-21-second-pass
+   * - hcfar_det
+     - 22908d2
+     - after the ECO, 1.5:1 (a0d11bf and later)
+     - +0.107
+     - 0
+     - +0.076
+     - 29
+     - 0
+     - 9.01
+     - 2026-12-21-second-pass
+   * - hcfar_det
+     - 22908d2
+     - sign-off, whole: PASS
+     - +0.121
+     - 0
+     - +0.063
+     - 29
+     - 0
+     - 9.01
+     - 2026-12-21-second-pass
+   * - hcfar
+     - 22908d2
+     - after the ECO, 1.5:1, strip 80 um
+     - +0.190
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 9.39
+     - 2026-12-21-second-pass
