@@ -228,7 +228,11 @@ south VSS taps, where DET's own south VSS pins are 40 um wide. The third run
 left only those two. DET's sign-off leaves the extra rules out, as a release
 of its size does, so they were first seen at the top; they stand in
 ``signoff/pending`` until DET is rebuilt with narrower south pins. With that
-row the top's run is open on it alone.
+row the fourth run ends open on it alone::
+
+    SIGNOFF OPEN hcfar (not signed off): 29 passed; open: drc; not applicable: frozen, rebuilt, faults, record
+
+Its console summary is in ``runs/excerpts/2026-12-21-second-pass-hcfar.txt``.
 
 .. list-table:: hcfar, sign-off figures of the last run
    :header-rows: 1
