@@ -363,10 +363,6 @@ flat-timing:
 	@awk 'NR > 2 && ($$4 < 0 || $$6 < 0) { failed = 1 } END { exit failed }' $(FLAT_DIR)/summary.txt \
 	  || { echo "flat timing: negative slack, reports in $(FLAT_DIR)/reports" >&2; exit 1; }
 
-# Stages still to be written fail rather than pass
-signoff:
-	@echo "make $@: this stage of the flow is not written yet" >&2; exit 1
-
 # Continuous integration
 # Every step runs, whatever failed before it, except mutants, which wait for a passing bench. A step
 # that can't run fails. The table of steps and times is in build/ci/steps.txt.
@@ -484,3 +480,6 @@ doc-images:
 	convert $(FLOW_BUILD)/hcfar_det/place.png -resize 640x -colors 64 PNG8:doc/images/hcfar_det_place.png
 	convert $(FLOW_BUILD)/hcfar/eco.png -resize 640x -colors 32 PNG8:doc/images/hcfar_route.png
 .PHONY: doc-images
+
+# Sign-off of both levels, hand-off views and the final-netlist BIST runs
+include mk/signoff.mk mk/handoff.mk mk/bist.mk

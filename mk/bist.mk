@@ -1,0 +1,1 @@
+# Memory BIST on the final netlists
