@@ -15,7 +15,10 @@ module peak_pick
   localparam int STEP_W = $clog2(SLICES / LANES)
 ) (
   input  logic clk,
+  // the assertion's disable iff reads the reset on the clock as well
+  /* verilator lint_off SYNCASYNCNET */
   input  logic rst_n,
+  /* verilator lint_on SYNCASYNCNET */
 
   // detections from range_cfar
   input  logic det_valid,
@@ -117,6 +120,7 @@ module peak_pick
   logic fifo_push;
   logic fifo_pop;
   logic [FIFO_W-1:0] fifo_in;
+  logic [FIFO_W-1:0] fifo_head;
   logic head_first;
   logic [X_W-1:0] next_x;
   logic [ROW_W-1:0] next_row;
@@ -356,12 +360,27 @@ module peak_pick
     end
   end
 
+  // The pointers are wider than the nine entries, so both sides select by
+  // compare rather than by index to avoid a read past the end.
   always_ff @(posedge clk) begin
-    if (fifo_push)
-      fifo[fifo_wr] <= fifo_in;
+    for (int i = 0; i < PIX_CREDITS; i++) begin
+      if (fifo_push && (fifo_wr == PTR_W'(i)))
+        fifo[i] <= fifo_in;
+    end
   end
 
-  assign {pix_word, head_first, pix_last, pix_frame_error} = fifo[fifo_rd];
+  always_comb begin
+    fifo_head = '0;
+    for (int i = 0; i < PIX_CREDITS; i++) begin
+      if (fifo_rd == PTR_W'(i))
+        fifo_head = fifo[i];
+    end
+  end
+
+  fifo_pointers_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+    (fifo_wr < PTR_W'(PIX_CREDITS)) && (fifo_rd < PTR_W'(PIX_CREDITS)));
+
+  assign {pix_word, head_first, pix_last, pix_frame_error} = fifo_head;
   assign pix_first = head_first;
 
   // position of the head word
