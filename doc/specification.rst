@@ -499,6 +499,17 @@ last status keep their values. The strip sees the reset through a synchronizer
 and sets STATUS.DRAINED. When it is released with ENABLE still set, DET takes a
 new snapshot as it starts and waits for the next TUSER.
 
+A short pulse on ``aresetn`` has the same effect as a long one, in func and
+in ``test_mode`` alike, provided it meets the minimum pulse width of the kit's
+reset flops. The strip's synchronizer for ``aresetn`` is cleared
+asynchronously in both modes, so it holds a pulse that falls and rises between
+two pclk edges. STATUS.DRAINED is set within two pclk rising edges after
+``aresetn`` falls, so a read of STATUS whose setup phase ends on a later edge
+returns DRAINED as 1. The strip takes no status word until it has seen
+``aresetn`` high at two pclk rising edges. For example, a 3 ns pulse between
+two pclk edges during a stop, after ENABLE was cleared and before DET
+reported drained, leaves DRAINED at 1, and ENABLE can be set again.
+
 ``presetn`` alone resets the registers and the sequencer, whose reset state is
 OFF. It stops DET at once: its clamps close, DET's reset is asserted, the
 streams end without TLAST and the stack is lost. Integration keeps presetn
@@ -511,12 +522,16 @@ TVALID are low and PREADY is low.
 Test mode
 ---------
 
-In ``test_mode`` the reset synchronizers are bypassed from the reset ports,
-the clamps are held open, DET's reset comes from ``aresetn`` alone, and
-``det_pwr_req`` is forced high by a gate after the sequencer's flop. The
-sequencer's scanned flops then cannot touch DET or its supply during shift.
-The test procedure raises ``test_mode``, waits for ``det_pwr_ack`` and only
-then shifts.
+In ``test_mode`` the reset synchronizers of the strip's registers and of DET
+are bypassed from the reset ports, the clamps are held open, DET's reset
+comes from ``aresetn`` alone, and ``det_pwr_req`` is forced high by a gate
+after the sequencer's flop. The sequencer's scanned flops then cannot touch
+DET or its supply during shift. The test procedure raises ``test_mode``,
+waits for ``det_pwr_ack`` and only then shifts. DET then leaves a reset as
+soon as ``aresetn`` rises, and a pulse shorter than an aclk cycle clears it.
+The strip's view of ``aresetn`` keeps its synchronizer, as above, because it
+clears no flop and only gates the status handshake and STATUS.DRAINED. The
+outcome of a status word in ``test_mode`` is given in the interface document.
 
 .. list-table:: timing modes
    :header-rows: 1

@@ -55,22 +55,17 @@ module pwr_seq (
 
   // aresetn seen in pclk
   // Asserted at once and released through two stages, so the strip stops
-  // taking status words in the same cycle that DET's reset clears them.
-  logic aresetn_sync;
+  // taking status words in the same cycle that DET's reset clears them. The
+  // synchronizer stays in test mode too: its asynchronous clear holds a pulse
+  // shorter than a pclk cycle until the next two edges, where the raw port
+  // could rise again before any strip flop had seen it.
   logic aresetn_seen;
 
   sync_2ff u_aresetn_sync (
     .clk   (pclk),
     .rst_n (aresetn),
     .d     (1'b1),
-    .q     (aresetn_sync)
-  );
-
-  reset_mux u_aresetn_mux (
-    .test_mode  (test_mode),
-    .sync_rst_n (aresetn_sync),
-    .raw_rst_n  (aresetn),
-    .rst_n      (aresetn_seen)
+    .q     (aresetn_seen)
   );
 
   // sequencer
