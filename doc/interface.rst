@@ -168,7 +168,8 @@ through synchronizers.
      - in
      - 1
      -
-     - test mode: reset synchronizers bypassed, clamps open, ``det_pwr_req`` held high
+     - test mode: reset synchronizers of the registers and DET bypassed, clamps open,
+       ``det_pwr_req`` held high
    * - ``scan_in``
      - in
      - 17
@@ -593,6 +594,22 @@ Where requests meet
      - DET is cleared, all TREADY and TVALID drop, the stack is lost;
        registers and the last status keep their values. DET then reports
        DRAINED
+   * - aresetn pulse shorter than a pclk cycle, in func or ``test_mode``
+     - as a longer aresetn: DET is cleared and STATUS.DRAINED reads 1
+       (timing in the specification's reset section)
+   * - status word in ``test_mode``
+     - taken as in func, only while POWER_STATE reads ON or STOPPING and
+       aresetn has been seen high. After presetn in ``test_mode`` the
+       sequencer is OFF while DET stays supplied, unclamped and out of
+       reset, so DET's request waits unanswered: STATUS reads 0x1, and the
+       result registers and IRQ_STATUS keep their reset values. A running
+       DET takes the ENABLE cleared by presetn as a stop, ends its streams
+       as for ENABLE cleared in mid-stack and raises a DRAINED word, which
+       waits too. The strip takes a waiting word once the sequencer reaches ON
+       again (in ``test_mode`` that needs ``det_pwr_ack`` to fall and rise,
+       since ``det_pwr_req`` stays high), and the word is lost if DET is
+       reset first, by aresetn or by leaving ``test_mode`` with the
+       sequencer OFF
    * - both outputs stalled
      - DET stops accepting beats once its queues are full; no word or record
        is lost, and the input resumes when either output moves again
