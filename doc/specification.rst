@@ -918,10 +918,31 @@ Scan costs about 0.18 ns a path at the slow corner.
 RTL freeze
 ==========
 
-The RTL was frozen at commit 22908d2, after the first routed pass of the
+The RTL was first frozen at commit 22908d2, after the first routed pass of the
 partition and the reset and power-off simulations of the netlists. A later
 change to ``rtl/`` needs a reason from a report, a review or a failing test,
 named in its commit.
+
+The freeze was reopened for two changes and now stands at commit b1f0686:
+
+.. list-table:: changes after the first freeze
+   :header-rows: 1
+   :widths: 14 86
+
+   * - commit
+     - change and reason
+   * - d6758e1
+     - peak_pick selects its FIFO entries by compare. The head read indexed
+       nine entries with a 4-bit pointer, which synthesis reported as a read
+       past the array's end, and equivalence had to take that x as a don't-care.
+       An assertion now holds both pointers in range.
+   * - b1f0686
+     - pwr_seq keeps the strip's ``aresetn`` synchronizer in ``test_mode``. Taken
+       straight from the port, a pulse between two pclk edges was missed and
+       left STATUS.DRAINED at 0 until ``presetn``.
+
+The outcome of a status word in ``test_mode`` after ``presetn`` was settled in
+the interface document without a change to the RTL.
 
 Verification
 ============
