@@ -106,6 +106,16 @@ what = "unread_input"
 names = ["paddr[0]", "paddr[1]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
 reason = "word-aligned registers ignore paddr[1:0], and no writable register is wider than 16 bits"
 
+# Benches beside hcfar_tb
+# They look inside the design, which hcfar_tb may not. This one holds a
+# read-data bit of one memory during BIST, from a module bound into the kit's
+# memory models.
+[[extra_bench]]
+top = "hcfar_bist_tb"
+files = ["tb/hcfar_tb_load_switch.sv", "tb/hcfar_bist_tb.sv"]
+plusargs = ["+stuck=none", "+stuck=tile", "+stuck=statistics", "+stuck=label_store", "+stuck=parent_a", "+stuck=parent_b"]
+timescale = "1ns/1ps"
+
 # Decks
 # The kit's main rules run in full; its extra rules are left out, as a release
 # of over 10,000 cells leaves them out. With them the partition's DRC had not
