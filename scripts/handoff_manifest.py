@@ -1,0 +1,110 @@
+#!/usr/bin/env python3
+"""MANIFEST of the hand-off folder: each file's size, SHA-256, the stage that made it and what it is."""
+
+import argparse
+import hashlib
+import pathlib
+import re
+import subprocess
+import sys
+
+MODES = {
+    "func": "functional, clamps open",
+    "detoff": "functional with DET off, clamps closed",
+    "shift": "scan shift at 25 MHz, scan_en and test_mode high",
+}
+
+
+def describe(name, path):
+    """(stage, what it is) of a hand-off file; None for a file that should not be there."""
+    fixed = {
+        "hcfar.gds": ("gds of hcfar", "layout of hcfar with the partition's own layout of hcfar_det inside, "
+                      "streamed from the final DEF with the kit's cell and SRAM layouts"),
+        "hcfar.v": ("eco of hcfar", "final netlist of hcfar after the ECO, u_det an instance of hcfar_det"),
+        "hcfar_det.v": ("eco of hcfar_det", "final netlist of hcfar_det after the ECO"),
+        "hcfar_flat.v": ("eco of both levels", "flat netlist: hcfar with hcfar_det's final netlist inside, "
+                         "one module of kit cells and SRAMs"),
+        "hcfar.upf": ("source", "power intent: VDD_AO for the strip, VDD_DET for u_det, the clamp gates as isolation"),
+        "hcfar_pins.txt": ("source", "pin order from the interface document with the pin layers of the floorplan, "
+                           "checked against the placed pins"),
+        "hcfar.lef": ("eco of hcfar", "abstract: signal pins, VDD_AO, VDD_DET and VSS taps on TopMetal1, "
+                      "obstructions on Metal1 to TopMetal1 with the pins left clear, TopMetal2 free"),
+    }
+    if name == "hcfar_port_supplies.txt":
+        rows = [line.split() for line in path.read_text().splitlines() if line.strip() and not line.startswith("#")]
+        supplies = sorted({f"{row[2]} and {row[3]}" for row in rows if row[2] != "-"})
+        unread = sum(1 for row in rows if row[2] == "-")
+        return ("eco of hcfar", f"supplies of the cells on each port's net: {len(rows) - unread} ports on "
+                f"{', '.join(supplies)}, {unread} unread inputs, which the timing models relate to VDD_AO")
+    if name in fixed:
+        return fixed[name]
+    match = re.fullmatch(r"hcfar_(slow|typ|fast)\.lib", name)
+    if match:
+        text = path.read_text(errors="replace")[:4000]
+        volts = re.search(r"nom_voltage : ([\d.]+);", text)
+        degrees = re.search(r"nom_temperature : (-?[\d.]+);", text)
+        if not volts or not degrees:
+            sys.exit(f"handoff_manifest: {name} states no voltage or temperature")
+        return ("eco of hcfar", f"timing model at the {match.group(1)} corner ({float(volts.group(1)):.2f} V, "
+                f"{float(degrees.group(1)):g} C), pg_pins VDD_AO, VDD_DET and VSS, every signal pin related "
+                "to VDD_AO and VSS")
+    match = re.fullmatch(r"(hcfar|hcfar_det)_(slow|typ|fast)\.spef", name)
+    if match:
+        return (f"eco of {match.group(1)}", f"parasitics of {match.group(1)} for the {match.group(2)} corner, extracted "
+                "from the final database with the kit's rules, which hold one process corner, so the three "
+                "corners carry the same wires")
+    match = re.fullmatch(r"hcfar_(\w+)\.sdc", name)
+    if match and match.group(1) in MODES:
+        return ("eco of hcfar", f"constraints of mode {match.group(1)} ({MODES[match.group(1)]}), port budgets "
+                "against the reference register of the final layout")
+    return None
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with path.open("rb") as stream:
+        for chunk in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(chunk)
+    return digest.hexdigest()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--dir", required=True, type=pathlib.Path)
+    parser.add_argument("--stamp", action="append", default=[], help="LEVEL=PATH of a level's ECO stamp")
+    parser.add_argument("--checks", type=pathlib.Path, help="the checks' verdicts, one a line")
+    args = parser.parse_args()
+
+    commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True).stdout.strip()
+    changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
+                             capture_output=True, text=True).stdout.split("\n")
+    changed = [line[3:] for line in changed if line.strip()]
+    lines = ["# Hand-off of hcfar for chip integration (scripts/handoff_manifest.py)",
+             f"# commit {commit or 'unknown'}" + (f", with local changes in {' '.join(changed)}" if changed else "")]
+    for entry in args.stamp:
+        level, _, path = entry.partition("=")
+        stamp = pathlib.Path(path)
+        if not stamp.is_file():
+            sys.exit(f"handoff_manifest: no stamp {path} of {level}")
+        lines.append(f"# {level}: ECO stage from inputs stamped {stamp.read_text().strip()}")
+    if args.checks:
+        if not args.checks.is_file():
+            sys.exit(f"handoff_manifest: no verdicts in {args.checks}")
+        lines.extend(f"# check {line}" for line in args.checks.read_text().splitlines() if line.strip())
+    lines.append("# file\tbytes\tsha256\tstage\twhat it is")
+
+    files = sorted(path for path in args.dir.iterdir() if path.is_file() and path.name != "MANIFEST")
+    if not files:
+        sys.exit(f"handoff_manifest: {args.dir} holds no file")
+    for path in files:
+        known = describe(path.name, path)
+        if known is None:
+            sys.exit(f"handoff_manifest: {path.name} is no hand-off file")
+        lines.append("\t".join([path.name, str(path.stat().st_size), sha256(path), *known]))
+
+    (args.dir / "MANIFEST").write_text("\n".join(lines) + "\n")
+    print(f"handoff_manifest: {args.dir / 'MANIFEST'}, {len(files)} files")
+
+
+if __name__ == "__main__":
+    main()
