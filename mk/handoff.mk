@@ -50,6 +50,11 @@ handoff-views:
 	@for file in $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.v \
 	  $(DET_BUILD)/eco.odb $(DET_BUILD)/eco.v $(DET_BUILD)/final.gds $(DET_ABSTRACT) $(DET_LIBS); do \
 	  test -f $$file || { echo "handoff: $$file is missing" >&2; exit 1; }; done
+	@for pair in $(TOP_BUILD)/eco.v:$(TOP_BUILD)/eco.odb $(DET_BUILD)/eco.v:$(DET_BUILD)/eco.odb \
+	  $(TOP_BUILD)/final.gds:$(TOP_BUILD)/final.def $(DET_BUILD)/final.gds:$(DET_BUILD)/final.def \
+	  $(TOP_BUILD)/final.def:$(TOP_BUILD)/eco.odb $(DET_BUILD)/final.def:$(DET_BUILD)/eco.odb \
+	  $(DET_ABSTRACT):$(DET_BUILD)/eco.odb $(TOP_BUILD)/eco.odb:$(DET_ABSTRACT); do \
+	  [ $${pair%%:*} -nt $${pair#*:} ] || { echo "handoff: $${pair%%:*} is older than $${pair#*:}" >&2; exit 1; }; done
 
 # GDS, netlists and power intent as the flow and the sources have them
 	@cp $(TOP_BUILD)/final.gds $(HANDOFF)/hcfar.gds
@@ -108,7 +113,8 @@ handoff-checks:
 	@$(call handoff_check,gds,$(PYTHON) scripts/check_handoff.py gds --gds $(HANDOFF)/hcfar.gds --lef $(HANDOFF)/hcfar.lef \
 	  --def $(TOP_BUILD)/final.def --det-gds $(DET_BUILD)/final.gds)
 	@$(call handoff_check,netlist,$(PYTHON) scripts/check_handoff.py netlist --top $(HANDOFF)/hcfar.v \
-	  --det $(HANDOFF)/hcfar_det.v --flat $(HANDOFF)/hcfar_flat.v --kit-lef $(CELL_LEFS))
+	  --det $(HANDOFF)/hcfar_det.v --flat $(HANDOFF)/hcfar_flat.v --top-def $(TOP_BUILD)/final.def \
+	  --det-def $(DET_BUILD)/final.def --kit-lef $(CELL_LEFS))
 	@$(call handoff_check,liberty,$(PYTHON) scripts/check_handoff.py liberty --lib $(HANDOFF_CORNERS:%=$(HANDOFF)/hcfar_%.lib) \
 	  --netlist $(HANDOFF)/hcfar.v --supplies $(HANDOFF)/hcfar_port_supplies.txt)
 	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_check,liberty_$(corner),CORNER=$(corner) HANDOFF_CHECK=liberty \

@@ -149,6 +149,16 @@ def check_netlist(args):
     undefined = {instance.master for instance in det["hcfar_det"].instances} - kit
     require(not undefined, f"hcfar_det instantiates undefined modules: {sorted(undefined)[:5]}")
 
+    # Each level's netlist is its final database's: the same instances as its final DEF
+    for module, def_file in ((top["hcfar"], args.top_def), (det["hcfar_det"], args.det_def)):
+        text = read(def_file)
+        section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+        require(section, f"{def_file} has no COMPONENTS")
+        placed = {name.replace("\\", "") for name in re.findall(r"^\s*- (\S+) \S+", section.group(1), re.M)}
+        names = {instance.name for instance in module.instances}
+        require(names == placed, f"{module.name}'s netlist and its final DEF differ in {len(names ^ placed)} instances, "
+                f"such as {sorted(names ^ placed)[:3]}")
+
     masters = collections.Counter(instance.master for instance in flat["hcfar"].instances)
     undefined = set(masters) - kit
     require(not undefined, f"the flat netlist instantiates modules that are no kit cell: {sorted(undefined)[:5]}")
@@ -159,8 +169,8 @@ def check_netlist(args):
     require(inside == len(det["hcfar_det"].instances), f"{inside} instances under u_det/, not {len(det['hcfar_det'].instances)}")
     require(port_bits(flat["hcfar"]) == port_bits(top["hcfar"]), "the flat netlist's ports differ from the top's")
     sram = sum(count for master, count in masters.items() if master.startswith("RM_IHPSG13"))
-    return (f"{len(flat['hcfar'].instances)} instances of {len(masters)} kit cells ({sram} SRAMs), "
-            f"{len(port_bits(flat['hcfar']))} port bits, no other module")
+    return (f"both levels' netlists as their final DEFs, flat: {len(flat['hcfar'].instances)} instances of "
+            f"{len(masters)} kit cells ({sram} SRAMs), {len(port_bits(flat['hcfar']))} port bits, no other module")
 
 
 # Pin order and placed pins
@@ -715,6 +725,8 @@ def main():
     command.add_argument("--top", required=True)
     command.add_argument("--det", required=True)
     command.add_argument("--flat", required=True)
+    command.add_argument("--top-def", required=True, help="the top's final DEF")
+    command.add_argument("--det-def", required=True, help="DET's final DEF")
     command.add_argument("--kit-lef", nargs="+", required=True)
 
     command = commands.add_parser("liberty", help="the timing models: pins, arcs, supplies, corners")
