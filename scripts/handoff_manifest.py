@@ -55,8 +55,8 @@ def describe(name, path):
                 "corners carry the same wires")
     match = re.fullmatch(r"hcfar_(\w+)\.sdc", name)
     if match and match.group(1) in MODES:
-        return ("eco of hcfar", f"constraints of mode {match.group(1)} ({MODES[match.group(1)]}), port budgets "
-                "against the reference register of the final layout")
+        return ("eco of hcfar", f"constraints of mode {match.group(1)} ({MODES[match.group(1)]}) for hcfar.v with u_det "
+                "as hcfar_det's netlist or timing model, port budgets against the reference register of the final layout")
     return None
 
 

@@ -102,7 +102,11 @@ def settle(lines, mode, arrivals):
                 if clock not in arrivals:
                     fail(f"no measured arrival for clock {clock}")
                 if not any(line.startswith("set ") and "-clock " in line for line in out):
-                    out.append("# Reference of each clock's port budgets")
+                    out += ["# Clock trees and budget references",
+                            "# The layout's clock trees are built, so the clocks are propagated. Port budgets count",
+                            "# from the register nearest each clock's mean arrival, or from the clock's port where",
+                            "# it reaches no register of the top.",
+                            "set_propagated_clock [all_clocks]"]
                 out.extend(arrival_lines(variable, clock, arrivals[clock]))
                 continue
             out.extend(block)
@@ -197,9 +201,7 @@ def main():
         if body and body[0].startswith("#"):
             body = body[1:]
         text = [f"# Haworthia-CFAR top-level constraints in mode {args.mode}, for chip integration",
-                f"# Written by scripts/handoff_sdc.py from {args.sdc}. Port budgets count from the mean clock",
-                "# arrival at each clock's registers in the final layout. The register nearest that mean stands",
-                "# in as reference pin, and a clock that reaches no register of the top counts from its port.",
+                f"# Written by scripts/handoff_sdc.py from {args.sdc} and the final layout",
                 ""] + body
         left = [line for line in text if not line.lstrip().startswith("#") and
                 (re.search(r"\$mode\b|::env\(|/opt/signoff|\bsource\b", line) or any(name in line for name in BUDGET_PROCEDURES))]
