@@ -60,3 +60,7 @@ prove = cd "$$(realpath $(1))" && { $(EQUIV_TOOL) --config job.yaml > $(2) 2>&1;
 # $(call simulate_netlist,top,sources,models,plusargs)
 simulate_netlist = $(SIM_TOOL) sim -nospecify +define+FUNCTIONAL --timescale 1ns/1ps --threads $(THREADS) \
 	--seed 1 --top $(1) $(2) $(addprefix -v ,$(3)) $(4)
+
+# The same run, which also writes the switching activity of one scope as SAIF
+# $(call simulate_activity,top,sources,models,plusargs,saif,scope)
+simulate_activity = $(call simulate_netlist,$(1),$(2),$(3),$(4)) --activity $(5) --activity-scope $(6)
