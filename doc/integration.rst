@@ -1,0 +1,442 @@
+================================
+Haworthia-CFAR integration notes
+================================
+
+``hcfar`` is a hard block for the chip's top level. Almost all of it is the
+detector partition ``u_det`` on the switched rail VDD_DET. An 80 um strip
+along the south edge holds everything that must stay on while VDD_DET is off:
+the APB registers, the power sequencer, the output clamps and one buffer for
+each port, all on VDD_AO. The three AXI4-Stream ports face the ISP fabric on
+the long south edge, and the APB, the power handshake and scan come in from
+the west. These notes cover what the chip has to provide and what it sees at
+the block's boundary. Behaviour behind the ports is in the specification, and
+the ports, pin order and registers are in the interface document.
+
+The package that ``make handoff`` writes (GDS, LEF, Liberty for each corner,
+netlists, SPEF, SDC, UPF and the pin list) is described in
+``runs/2026-12-22-handoff.rst``.
+
+Figures marked *6b3a695* come from the layout at that commit. The floorplan is
+being redone for a die of at most 8.35 mm², so the die size, the tap positions
+and the tap currents below will change with it.
+
+Supplies and taps
+=================
+
+.. list-table:: supplies
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - net
+     - voltage
+     - use
+   * - VDD_AO
+     - 1.2 V
+     - the strip: registers, sequencer, clamps and port buffers. It must be on
+       whenever the block is in use, and before ``presetn`` is released.
+   * - VDD_DET
+     - 1.2 V
+     - ``u_det`` only. The board switches it with a load switch on request of
+       ``det_pwr_req`` and reports it good on ``det_pwr_ack``.
+   * - VSS
+     - 0 V
+     - shared by both, joined in metal inside the block
+
+Every supply enters on the chip's TopMetal1 through the block's pins (taps).
+The block has no power switch, no level shifter and no retention, and both
+rails are 1.2 V, so the chip adds nothing on that side. ``upf/hcfar.upf``
+describes the two domains (PD_AO and PD_DET), their two legal states (ALL_ON
+and DET_OFF) and the clamps. The kit has no isolation cells, so the UPF names
+the existing AND gates of the clamp, and no tool may insert cells of its own
+for that strategy.
+
+.. list-table:: supply taps on TopMetal1 (6b3a695, to be updated), die 3,864.96 x 2,581.74 um
+   :header-rows: 1
+   :widths: 14 10 26 20 30
+
+   * - net
+     - edge
+     - centre (x, y) um
+     - size um
+     - current at workload power
+   * - VDD_DET
+     - west
+     - (76.00, 668.22), (76.00, 1,928.22)
+     - 40 x 28
+     - 42.3 mA each
+   * - VDD_DET
+     - east
+     - (3,788.96, 668.22), (3,788.96, 1,928.22)
+     - 40 x 28
+     - 37.7 mA each
+   * - VDD_AO
+     - south
+     - (772.99, 13.69), (1,545.98, 13.69), (2,318.97, 13.69), (3,091.96, 13.69)
+     - 28 x 27.37
+     - 0.55, 0.09, 0.01 and under 0.01 mA, west to east
+   * - VSS
+     - west
+     - (30.00, 1,018.22), (30.00, 1,578.22)
+     - 40 x 28
+     - 15.7 mA each
+   * - VSS
+     - east
+     - (3,834.96, 1,018.22), (3,834.96, 1,578.22)
+     - 40 x 28
+     - 15.3 mA each
+   * - VSS
+     - south
+     - (1,201.56, 31.28), (2,662.88, 31.28)
+     - 28 x 62.55
+     - 49.8 and 49.2 mA
+
+The block's power on the workload run is 192.2 mW on VDD_DET and 0.75 mW on
+VDD_AO at the typical corner (sign-off's power check on the final netlists,
+``runs/2026-12-21-second-pass.rst``). At 1.2 V that is 160.2 mA and 0.63 mA,
+and the static drop inside the block is sized for 1.25 times that, 200 mA on
+VDD_DET. ``make power`` measures every other bench run on both rails against
+the workload (``runs/2026-12-22-run-power.rst``). The split between taps comes from sign-off's static drop
+solution at the top, which draws all of ``u_det``'s current at its centre.
+The south VSS taps carry most of the ground current, since they meet DET's own
+VSS pins on its south edge directly. VDD_AO's current flows almost all through
+the west-most tap, next to the register file at the strip's west end.
+
+.. list-table:: static drop, percent of 1.2 V, sign-off's ir check (6b3a695)
+   :header-rows: 1
+
+   * - level
+     - VDD_DET
+     - VSS
+     - VDD_AO
+   * - DET at workload power
+     - 0.19
+     - 0.16
+     -
+   * - top, with DET's current
+     - 0.08
+     - 0.23
+     - 0.10
+   * - both at 1.25 times workload power
+     - 0.34
+     - 0.49
+     - 0.13
+
+The requirement is 2% a rail at 1.25 times the workload's power. The drop
+from the chip's bumps or pads to the taps comes on top of the block's own, so
+the chip's grid has the rest of the 2% to itself (at least 1.51% on VSS). The
+taps must be fed on TopMetal1 or from TopMetal2 above them.
+
+Power-up and power-down
+=======================
+
+VDD_DET is off after reset. Software turns it on and off through the POWER
+register, and the sequencer in the strip drives the board's load switch and
+keeps DET's outputs clamped while its supply is not good. The board sees only
+``det_pwr_req`` and answers on ``det_pwr_ack``.
+
+Board
+-----
+
+``det_pwr_req`` comes straight from a pclk register (its output delay budget
+is 3.5 ns), and the board's load switch turns VDD_DET on while it is high.
+``det_pwr_ack`` is asynchronous and passes a two-stage synchronizer on pclk.
+The board must raise it only once VDD_DET is within its limits, hold it high
+while ``det_pwr_req`` is high, and drop it once the switch is off again. The
+block makes no assumption on the switch's ramp time. It waits for the
+acknowledge however long that takes.
+
+The board must not cut VDD_DET while ``det_pwr_req`` is high. The request
+falls one pclk cycle after the clamps have closed, so when the supply goes,
+DET's outputs already read 0 at the ports. Before a new power-up the
+sequencer waits until it has seen ``det_pwr_ack`` low, so an acknowledge left
+over from the last power-down, while VDD_DET is still falling, cannot start
+DET.
+
+Software
+--------
+
+A power-up goes as follows:
+
+1. Write POWER.DET_ON = 1. IRQ_ENABLE.POWER can be set to be told when it
+   has finished.
+2. The sequencer waits for ``det_pwr_ack`` low (POWER_STATE 1), raises
+   ``det_pwr_req`` and waits for the acknowledge (state 2). Once the
+   acknowledge has passed its synchronizer (two to three pclk cycles), it
+   opens the clamps with DET's reset still held (state 3, two pclk cycles)
+   and then releases DET's reset (state 4, ON). DET leaves reset two aclk
+   cycles later through its own synchronizer. IRQ_STATUS.POWER is set on
+   reaching ON.
+3. Write the configuration (ROWS, CFAR, FACTOR, RANGE_STEP), then CTRL.ENABLE
+   = 1. Configuration writes are refused with PSLVERR while ENABLE is set or
+   STATUS.DRAINED is 0.
+
+Because the clamps open while DET's reset is still asserted, no port changes
+until DET's own registers leave reset, so a stack already waiting at the input
+is taken from its first beat.
+
+A power-down goes as follows:
+
+1. Preferably wait for the end of the current stack (IRQ_STATUS.STACK_DONE)
+   and clear CTRL.ENABLE, then wait for STATUS.DRAINED.
+2. Write POWER.DET_ON = 0. The sequencer asks DET to stop (state 5,
+   STOPPING). DET stops taking input, sends the range words and records it
+   has already formed, ends the object packet with a trailer flagged as cut
+   short (STATUS.STACK_CUT) if a stack was open, and reports stopped.
+3. The sequencer then closes the clamps and asserts DET's reset (state 6),
+   and one pclk cycle later drops ``det_pwr_req`` (state 0, OFF).
+   IRQ_STATUS.POWER is set, CTRL.ENABLE is cleared and STATUS.DRAINED is set.
+
+Step 2 needs the stream receivers to keep taking beats, since DET finishes its
+pending output before it reports stopped. A receiver that holds its TREADY low
+keeps the sequencer in STOPPING. Asserting ``aresetn`` ends that wait: DET is
+then cleared and the sequencer goes on to close the clamps.
+
+A write to POWER while the sequencer is between states is taken when it
+reaches ON or OFF. The register file, the result registers and IRQ_STATUS stay
+valid through any number of power cycles.
+
+Outputs while DET is clamped
+----------------------------
+
+Every output of ``u_det`` passes an AND gate in the strip, so while the clamps
+are closed (and while VDD_DET is off) the ports read as below. The clamps are
+closed in the states OFF, WAIT_ACK_LOW, WAIT_ACK and CLOSED, and are held open
+in ``test_mode``.
+
+.. list-table:: ports while DET is clamped
+   :header-rows: 1
+   :widths: 36 64
+
+   * - port
+     - reads
+   * - ``s_axis_tready``
+     - 0, so the fabric holds its beats
+   * - ``m_range_tvalid``, ``m_range_tdata``, ``m_range_tlast``, ``m_range_tuser``
+     - 0
+   * - ``m_obj_tvalid``, ``m_obj_tdata``, ``m_obj_tlast``
+     - 0
+   * - ``scan_out[15:0]``
+     - 0
+   * - ``scan_out[16]``, ``prdata``, ``pready``, ``pslverr``, ``irq``, ``det_pwr_req``
+     - driven by the strip as usual; the strip takes no status from DET
+
+Inputs into DET need no clamp, since the strip drives them from VDD_AO. The
+fabric may keep driving the stream inputs while VDD_DET is off.
+
+Resets
+======
+
+Both resets are asserted low and asynchronously, and released through
+synchronizers. They can be used alone.
+
+.. list-table:: resets and the first access after them
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - reset
+     - clears
+     - first access after release
+   * - ``presetn``
+     - registers and sequencer. The sequencer returns to OFF at once, which
+       closes the clamps, asserts DET's reset and lets VDD_DET go, so a stack
+       in flight is lost and the streams end without TLAST.
+     - PREADY is low until the register file has left reset through its
+       synchronizer, then the access completes normally. DET stays off until
+       software powers it up again.
+   * - ``aresetn``
+     - DET only. The stack in flight is lost and every TREADY and TVALID drops
+       while it is asserted. Registers and the last status keep their values,
+       and STATUS.DRAINED is set within two pclk edges.
+     - an APB access completes normally (the registers do not see
+       ``aresetn``). A stream beat is not taken until DET has left reset and
+       is enabled; with ENABLE still set, DET takes a new configuration
+       snapshot and waits for the next TUSER.
+   * - power-up
+     - DET is held in reset until after its clamps open
+     - as after ``aresetn``
+
+Because ``presetn`` alone switches DET off mid-stack, the chip should assert
+it only while the stream receivers are in reset too. A short ``aresetn`` pulse
+has the same effect as a long one, provided it meets the minimum pulse width
+of the kit's reset flops.
+
+Clocks and port budgets
+=======================
+
+.. list-table:: clocks
+   :header-rows: 1
+
+   * - port
+     - function
+     - period
+     - setup uncertainty
+   * - ``aclk``
+     - core clock, DET and the three streams
+     - 7.843 ns (127.5 MHz)
+     - 0.2353 ns
+   * - ``pclk``
+     - APB, registers and sequencer
+     - 20 ns (50 MHz)
+     - 0.6 ns
+   * - both, scan shift
+     - scan chains
+     - 40 ns (25 MHz)
+     - 1.2 ns
+
+``aclk`` and ``pclk`` are asynchronous to each other, and the block crosses
+between them only through its own synchronizers and handshakes, so the chip
+needs no relation between them. Hold uncertainty is 50 ps. The chip's clock
+tree ends at the ``aclk`` and ``pclk`` ports; the block's own trees start
+there (DET's aclk insertion is 1.7 to 1.9 ns at the slow corner, already
+inside the budgets below).
+
+.. list-table:: port budgets, outside the block, from the clock edge at its port
+   :header-rows: 1
+   :widths: 40 12 14 34
+
+   * - ports
+     - clock
+     - budget
+     - note
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser``, ``m_range_tready``, ``m_obj_tready``
+     - aclk
+     - input 3.1 ns
+     - minimum input delay 0
+   * - ``s_axis_tready``, ``m_range_tdata``, ``m_range_tvalid``, ``m_range_tlast``, ``m_range_tuser``
+     - aclk
+     - output 3.5 ns
+     - minimum output delay 0
+   * - ``m_obj_tdata``, ``m_obj_tvalid``, ``m_obj_tlast``
+     - aclk
+     - output 3.9 ns
+     - the records travel farther on the chip
+   * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
+     - pclk
+     - input 9 ns
+     -
+   * - ``prdata``, ``pready``, ``pslverr``
+     - pclk
+     - output 9 ns
+     -
+   * - ``irq``, ``det_pwr_req``
+     - pclk
+     - output 3.5 ns
+     -
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - aclk
+     - input 3.1 ns, output 3.5 ns
+     - shift at 40 ns
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - pclk
+     - input 3.1 ns, output 3.5 ns
+     - shift at 40 ns
+   * - ``aresetn``, ``presetn``, ``det_pwr_ack``
+     - none
+     - asynchronous
+     - synchronized inside
+   * - ``scan_en``, ``test_mode``
+     - none
+     - static
+     - held during a test
+
+Inputs are timed as driven by ``sg13g2_buf_4`` and outputs with a 10 fF load,
+so a longer wire on the chip must come out of the budgets above.
+
+Scan
+====
+
+The block has 17 scan chains with no chain crossing a clock or supply domain.
+Chains 0 to 15 are in DET on ``aclk`` (1,115 or 1,116 flops each), and chain
+16 is the strip's on ``pclk`` (208 flops), 18,062 flops in all in the final
+netlists of ``runs/2026-12-21-second-pass.rst``.
+``scan_in[n]`` and ``scan_out[n]`` are chain n.
+
+``test_mode`` bypasses the reset synchronizers of the registers and of DET
+from the reset ports, holds the clamps open, takes DET's reset from
+``aresetn`` alone and forces ``det_pwr_req`` high. The sequencer's own flops,
+which sit on chain 16, then cannot clamp DET, reset it or switch its supply
+during shift. The test goes as follows:
+
+1. With both resets released, raise ``test_mode``.
+2. Wait for ``det_pwr_ack`` high, so that VDD_DET is on before any DET flop
+   is shifted.
+3. Set ``scan_en`` high and shift all chains at 25 MHz on ``aclk`` and
+   ``pclk``, keeping ``aresetn`` and ``presetn`` high.
+4. Capture with ``scan_en`` low, then shift out again.
+
+The scan shift simulation of both final netlists passes through all 17 chains
+(``make sim-scan LEVEL=hcfar``).
+
+Memory BIST
+===========
+
+BIST runs March C- with a solid and a checkerboard background on all 18 macros
+in parallel, one operation a cycle, about 10,250 aclk cycles (80 us). It must
+be started while DET is on, disabled and drained:
+
+1. Power DET up as above and leave CTRL.ENABLE at 0 (STATUS.DRAINED reads 1).
+2. Write BIST.START = 1. It is refused with PSLVERR while ENABLE is set,
+   DRAINED is 0, POWER_STATE is not ON or BIST is already running.
+3. Wait for STATUS.BIST_DONE or IRQ_STATUS.BIST_DONE.
+4. Read STATUS.BIST_PASS and BIST_FAIL.
+
+BIST overwrites every macro, so the next stack starts from cleared memories,
+as after any stop.
+
+.. list-table:: BIST results
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - register
+     - field
+     - meaning
+   * - STATUS (0x020)
+     - [1] BIST_DONE
+     - a run has ended; cleared when the next one starts
+   * - STATUS (0x020)
+     - [2] BIST_PASS
+     - the last run found no fault
+   * - BIST_FAIL (0x024)
+     - [11:0]
+     - line-buffer tiles, tile t macro m is bit 3t+m
+   * - BIST_FAIL (0x024)
+     - [12]
+     - label store
+   * - BIST_FAIL (0x024)
+     - [13]
+     - parent table (both ports)
+   * - BIST_FAIL (0x024)
+     - [17:14]
+     - statistics macros
+   * - IRQ_STATUS (0x034)
+     - [1] BIST_DONE
+     - set at the end of each run, write 1 to clear
+
+Results keep their values through power-down, ``aresetn`` and later stacks,
+until the next BIST start or ``presetn``.
+
+What the chip adds
+==================
+
+* TopMetal2 is the chip's. Neither level draws anything on it, and the
+  block's signals stay on Metal1 to Metal5 with the supplies up to TopMetal1,
+  so the chip may route and strap over the whole block on TopMetal2.
+* Metal fill and density. Neither level checks density, and no fill shapes are
+  drawn in the block's metal layers, so the chip's fill and density checks
+  must cover the block area too. Only filler cells sit in the rows.
+* The supply connection to the taps, with its own share of the static drop
+  (above).
+* The load switch of VDD_DET on the board, with ``det_pwr_ack`` as its
+  supply-good output.
+* Reset control that asserts ``presetn`` only with the stream receivers in
+  reset.
+
+Open items
+==========
+
+What the block does not yet meet is listed, with its figure, in
+``signoff/pending``. At the time of writing that is DET's two south VSS pins,
+40 um wide on TopMetal1 where the kit's extra DRC rules ask for a slit above
+30 um, and the line-buffer tiles' read words, which use wider channels than
+planned. The kit's extra DRC rules have not been run inside DET. The
+floorplan change will move every figure marked 6b3a695 above.
