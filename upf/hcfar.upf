@@ -76,8 +76,17 @@ set stream_outputs [concat s_axis_tready [bus_bits m_range_tdata 31] m_range_tva
 set status_outputs [concat sts_req [bus_bits sts_data 95] sts_stopped]
 set scan_outputs [bus_bits scan_out 15]
 
-set clamp_gates [concat [clamp_pairs u_stream_clamp $stream_outputs] [clamp_pairs u_status_clamp $status_outputs] \
-                     [clamp_pairs u_scan_clamp $scan_outputs]]
+# No register of the strip reads status bits 95, 94 and 7, so their clamp gates have no load and
+# synthesis removes them; an output with no load needs no isolation
+set unread_status {u_det/sts_data[95] u_det/sts_data[94] u_det/sts_data[7]}
+set status_pairs {}
+foreach pair [clamp_pairs u_status_clamp $status_outputs] {
+    if {[lindex $pair 1] ni $unread_status} {
+        lappend status_pairs $pair
+    }
+}
+
+set clamp_gates [concat [clamp_pairs u_stream_clamp $stream_outputs] $status_pairs [clamp_pairs u_scan_clamp $scan_outputs]]
 
 set_isolation iso_det_outputs -domain PD_DET \
     -applies_to outputs \
