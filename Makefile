@@ -308,27 +308,39 @@ endif
 	  || { grep "^poweroff" $(POWEROFF_DIR)/poweroff.log || tail -5 $(POWEROFF_DIR)/poweroff.log; exit 1; }
 
 # Flat timing of hcfar with hcfar_det's netlist inside, in every mode at the slow and fast corners,
-# one session each; any negative slack fails. Each level's source is signoff (the final netlist and
-# the parasitics of each corner that its last whole sign-off run wrote), or a saved stage of the flow
-# (eco or route extracted, cts or place estimated), or synth (no wires).
+# two sessions each; any negative slack fails, and the summary has one row for each mode and
+# corner. Each level's source is signoff (the final netlist and the parasitics of each corner that
+# its last whole sign-off run wrote), or a saved stage of the flow (eco or route extracted, cts or
+# place estimated, scaled to each corner as sign-off scales them), or synth (no wires).
 FLAT_DIR              := $(FLOW_BUILD)/flat
 FLAT_MODES            ?= func detoff shift
 FLAT_CORNERS          ?= slow fast
 FLAT_SOURCE_hcfar     ?= signoff
 FLAT_SOURCE_hcfar_det ?= signoff
 SIGNOFF_OUT           ?= build/signoff
-FLAT_LIBS_slow        := $(call lib_files,slow_1p08V_125C,slow_1p08V_125C)
-FLAT_LIBS_fast        := $(call lib_files,fast_1p32V_m40C,fast_1p32V_m55C)
+
+# Cells and macros are timed with the Liberty files that sign-off reads: the flow platform's copy
+# where it has one, else the kit's. The platform's standard cells (revision 0.1.3) give each input
+# one capacitance, while the kit's (0.1.4) give a range whose upper end loads every late path about
+# 5% more, which cost 0.31 ns on a range_cfar path inside DET (runs/2026-12-22-flat-timing.rst).
+FLOW_HOME             ?= /opt/orfs/flow
+SIGNOFF_LIB_DIR       ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+signoff_lib            = $(or $(wildcard $(SIGNOFF_LIB_DIR)/$(1)),$(KIT)/$(2)/lib/$(1))
+flat_lib_files         = $(SIGNOFF_LIB_DIR)/sg13g2_stdcell_$(1).lib $(foreach sram,$(SRAMS),$(call signoff_lib,$(sram)_$(2).lib,sg13g2_sram))
+FLAT_LIBS_slow        := $(call flat_lib_files,slow_1p08V_125C,slow_1p08V_125C)
+FLAT_LIBS_fast        := $(call flat_lib_files,fast_1p32V_m40C,fast_1p32V_m55C)
+FLAT_LIBS_typ         := $(call flat_lib_files,typ_1p20V_25C,typ_1p20V_25C)
 FLAT_SPEF_slow        := slow_1p08V_125C
 FLAT_SPEF_fast        := fast_1p32V_m40C
+FLAT_SPEF_typ         := typ_1p20V_25C
 
 # $(call flat_netlist,level) and $(call flat_spef,level,corner)
 flat_stage   = $(filter-out signoff synth,$(FLAT_SOURCE_$(1)))
 flat_netlist = $(if $(call flat_stage,$(1)),$(FLAT_DIR)/$(1)/$(FLAT_SOURCE_$(1)).v,$(if $(filter signoff,$(FLAT_SOURCE_$(1))),$(SIGNOFF_OUT)/$(1)/layout/final.v,$(FLOW_BUILD)/$(1)/synth.v))
-flat_spef    = $(if $(call flat_stage,$(1)),$(FLAT_DIR)/$(1)/$(FLAT_SOURCE_$(1)).spef,$(if $(filter signoff,$(FLAT_SOURCE_$(1))),$(SIGNOFF_OUT)/$(1)/parasitics/$(FLAT_SPEF_$(2)).spef))
+flat_spef    = $(if $(call flat_stage,$(1)),$(FLAT_DIR)/$(1)/$(FLAT_SOURCE_$(1))_$(2).spef,$(if $(filter signoff,$(FLAT_SOURCE_$(1))),$(SIGNOFF_OUT)/$(1)/parasitics/$(FLAT_SPEF_$(2)).spef))
 flat_unknown_corners = $(strip $(foreach corner,$(FLAT_CORNERS),$(if $(FLAT_LIBS_$(corner)),,$(corner))))
 flat_trees   = $(if $(filter-out place synth,$(FLAT_SOURCE_hcfar) $(FLAT_SOURCE_hcfar_det)),1,0)
-flat_inputs  = $(call flat_netlist,hcfar) $(call flat_netlist,hcfar_det) \
+flat_inputs  = $(call flat_netlist,hcfar) $(call flat_netlist,hcfar_det) $(foreach corner,$(FLAT_CORNERS),$(FLAT_LIBS_$(corner))) \
 	$(foreach corner,$(FLAT_CORNERS),$(call flat_spef,hcfar,$(corner)) $(call flat_spef,hcfar_det,$(corner)))
 
 # $(call flat_prepare,level): netlist and parasitics from a saved stage's database
@@ -349,18 +361,24 @@ flat_session = echo "flat timing of $(1) at $(2) with $(3) budgets, log in $(FLA
 	FLAT_PROPAGATED=$(flat_trees) SDC_FILE=$(SDC_hcfar) \
 	$(call layout,flow/flat_timing.tcl,$(FLAT_DIR)/logs/$(1)_$(2)_$(3).log) > /dev/null 2>&1 \
 	  && test -f $(FLAT_DIR)/reports/$(1)_$(2)_$(3).txt || { tail -20 $(FLAT_DIR)/logs/$(1)_$(2)_$(3).log; exit 1; }; \
-	cat $(FLAT_DIR)/reports/$(1)_$(2)_$(3).txt >> $(FLAT_DIR)/summary.txt;
+	cat $(FLAT_DIR)/reports/$(1)_$(2)_$(3).txt >> $(FLAT_DIR)/sessions.txt;
 
 flat-timing:
 	@test -z "$(flat_unknown_corners)" || { echo "flat timing: no libraries for corner $(flat_unknown_corners)" >&2; exit 1; }
 	@mkdir -p $(FLAT_DIR)/logs
 	@$(call flat_prepare,hcfar) $(call flat_prepare,hcfar_det) true
 	@for file in $(flat_inputs); do test -f $$file || { echo "flat timing: $$file is missing" >&2; exit 1; }; done
-	@echo "flat timing: hcfar from $(FLAT_SOURCE_hcfar), hcfar_det from $(FLAT_SOURCE_hcfar_det)" > $(FLAT_DIR)/summary.txt
-	@printf '%-8s %-6s %-5s %9s %10s %9s %10s %s\n' mode corner from setup_wns setup_tns hold_wns hold_tns groups >> $(FLAT_DIR)/summary.txt
+	@printf '%-8s %-6s %-5s %9s %10s %9s %10s %s\n' mode corner from setup_wns setup_tns hold_wns hold_tns groups > $(FLAT_DIR)/sessions.txt
 	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(foreach budgets,port mean,$(call flat_session,$(mode),$(corner),$(budgets)))))
+	@echo "flat timing: hcfar from $(FLAT_SOURCE_hcfar), hcfar_det from $(FLAT_SOURCE_hcfar_det)" > $(FLAT_DIR)/summary.txt
+	@awk 'NR == 1 { printf "%-8s %-6s %9s %10s %9s %10s\n", "mode", "corner", "setup_wns", "setup_tns", "hold_wns", "hold_tns"; next } \
+	  { key = $$1 " " $$2; if (!(key in setup)) { order[++count] = key; setup[key] = $$4; hold[key] = $$6 } \
+	    if ($$4 < setup[key]) setup[key] = $$4; if ($$6 < hold[key]) hold[key] = $$6; setup_tns[key] += $$5; hold_tns[key] += $$7 } \
+	  END { for (i = 1; i <= count; i++) { split(order[i], part, " "); key = order[i]; \
+	    printf "%-8s %-6s %9.3f %10.3f %9.3f %10.3f\n", part[1], part[2], setup[key], setup_tns[key], hold[key], hold_tns[key] } }' \
+	  $(FLAT_DIR)/sessions.txt >> $(FLAT_DIR)/summary.txt
 	@cat $(FLAT_DIR)/summary.txt
-	@awk 'NR > 2 && ($$4 < 0 || $$6 < 0) { failed = 1 } END { exit failed }' $(FLAT_DIR)/summary.txt \
+	@awk 'NR > 2 && ($$3 < 0 || $$5 < 0) { failed = 1 } END { exit failed }' $(FLAT_DIR)/summary.txt \
 	  || { echo "flat timing: negative slack, reports in $(FLAT_DIR)/reports" >&2; exit 1; }
 
 # Continuous integration

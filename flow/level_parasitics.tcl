@@ -20,3 +20,25 @@ if {[design_is_routed]} {
   estimate_parasitics -placement -spef_file $out/$stage.spef
 }
 write_verilog $out/$stage.v
+
+# One file for each corner. The kit's rules are nominal, and sign-off takes their capacitance
+# times 1.12 at the slow corner and 0.88 at the fast one, so the unit line of the file says so.
+foreach {corner scale} {slow 1.12 fast 0.88 typ 1.0} {
+  set nominal [open $out/$stage.spef]
+  set scaled [open $out/${stage}_$corner.spef w]
+  while {[gets $nominal line] >= 0} {
+    if {[string match {\*C_UNIT *} $line]} {
+      lassign $line key value unit
+      puts $scaled "*C_UNIT [expr {$value * $scale}] $unit"
+      break
+    }
+    puts $scaled $line
+  }
+  if {[eof $nominal]} {
+    error "level parasitics: $out/$stage.spef has no *C_UNIT line"
+  }
+  fcopy $nominal $scaled
+  close $nominal
+  close $scaled
+}
+file delete $out/$stage.spef
