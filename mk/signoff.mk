@@ -1,5 +1,94 @@
 # Whole sign-off of both levels with the own checks
 
+# Both levels are built to GDS with the ECO, DET first since the top reads its views, and each
+# gets its whole sign-off run. Flat timing then reads those runs' final netlists and parasitics,
+# and the own simulations run on the final netlists. Every step runs, whatever failed before
+# it, and the table of steps and times is in build/signoff/steps.txt. A level's step passes on
+# SIGNOFF PASS or OPEN, every other step on exit 0.
+SIGNOFF_LEVELS := hcfar_det hcfar
+SIGNOFF_STEPS  := $(SIGNOFF_LEVELS:%=build-%) $(SIGNOFF_LEVELS:%=signoff-%) flat-timing \
+	sim-reset sim-scan poweroff-sim sim-bist
+SIGNOFF_LOGS   := $(SIGNOFF_OUT)/logs
+
+step_build-hcfar_det   = $(MAKE) --no-print-directory gds views ir LEVEL=hcfar_det
+step_build-hcfar       = $(MAKE) --no-print-directory gds views ir LEVEL=hcfar
+step_signoff-hcfar_det = $(call whole_run,hcfar_det,-D build=$(FLOW_BUILD)/hcfar_det)
+step_signoff-hcfar     = $(call whole_run,hcfar,-D build=$(FLOW_BUILD)/hcfar -D det=$(FLOW_BUILD)/hcfar_det)
+step_flat-timing       = $(MAKE) --no-print-directory flat-timing FLAT_SOURCE_hcfar=signoff FLAT_SOURCE_hcfar_det=signoff
+step_sim-reset         = $(MAKE) --no-print-directory sim-reset
+step_sim-scan          = $(MAKE) --no-print-directory sim-scan LEVEL=hcfar
+step_poweroff-sim      = $(MAKE) --no-print-directory poweroff-sim
+step_sim-bist          = $(MAKE) --no-print-directory sim-bist
+
+# $(call whole_run,level,options): its verdict is the log's last SIGNOFF line, kept beside the
+# output folder, which every run empties first
+whole_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(1) $(2) \
+	> $(SIGNOFF_OUT)/$(1).log 2>&1; status=$$?; tail -25 $(SIGNOFF_OUT)/$(1).log; \
+	verdict=$$(grep -E "^SIGNOFF [A-Z]+" $(SIGNOFF_OUT)/$(1).log | tail -1 | cut -d' ' -f2); \
+	[ $$status -eq 0 ] && { [ "$$verdict" = PASS ] || [ "$$verdict" = OPEN ]; }
+
+# A dry run (make -n) records no row, and runs the steps' own make calls, which then only print
+dry_run   := $(findstring n,$(firstword -$(MAKEFLAGS)))
+make_step  = $(if $(filter $(MAKE),$(firstword $(step_$(1)))),+)
+
+.PHONY: signoff $(SIGNOFF_STEPS:%=signoff-step-%) clock-report
+
+$(SIGNOFF_STEPS:%=signoff-step-%): signoff-step-%:
+ifeq ($(dry_run),)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "=== $* $$(date '+%F %T'), log in $(SIGNOFF_LOGS)/$*.log"; start=$$(date +%s); \
+	  ( $(step_$*) ) > $(SIGNOFF_LOGS)/$*.log 2>&1; status=$$?; \
+	  [ $$status -eq 0 ] || tail -20 $(SIGNOFF_LOGS)/$*.log; \
+	  printf '%-22s %-5s %7d s\n' $* $$( [ $$status -eq 0 ] && echo pass || echo FAIL ) $$(( $$(date +%s) - start )) \
+	    >> $(SIGNOFF_OUT)/steps.txt; exit $$status
+else
+	$(call make_step,$*)$(step_$*)
+endif
+
 signoff:
-	@echo "make $@: not written yet" >&2; exit 1
-.PHONY: signoff
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_OUT)/steps.txt $(SIGNOFF_LEVELS:%=$(SIGNOFF_OUT)/%.log) $(SIGNOFF_LOGS)/*.log
+	@for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory signoff-step-$$step; done; true
+	@echo; echo "=== steps"; cat $(SIGNOFF_OUT)/steps.txt
+	@echo; echo "=== flat timing"; cat $(FLAT_DIR)/summary.txt 2>/dev/null || echo "no summary"
+	@echo; failed=0; \
+	  for level in $(SIGNOFF_LEVELS); do \
+	    verdict=$$(grep -sE "^SIGNOFF [A-Z]+" $(SIGNOFF_OUT)/$$level.log | tail -1 | cut -d' ' -f2); \
+	    echo "$$level: SIGNOFF $${verdict:-none}"; \
+	    [ "$$verdict" = PASS ] || [ "$$verdict" = OPEN ] || failed=1; \
+	  done; \
+	  for step in $(filter-out $(SIGNOFF_LEVELS:%=signoff-%),$(SIGNOFF_STEPS)); do \
+	    result=$$(awk -v step=$$step '$$1 == step { print $$2 }' $(SIGNOFF_OUT)/steps.txt); \
+	    echo "$$step: $${result:-FAIL}"; \
+	    [ "$$result" = pass ] || failed=1; \
+	  done; \
+	  exit $$failed
+
+# Clock insertion and skew of both levels at every corner, from sign-off's final netlists and
+# parasitics: DET from its own aclk pin, the top with DET inside it from the chip's ports
+CLOCK_DIR     := $(FLOW_BUILD)/clocks
+CLOCK_CORNERS ?= slow typ fast
+CLOCK_SDC_hcfar_det := $(SDC_hcfar_det)
+CLOCK_SDC_hcfar     := $(SDC_hcfar)
+clock_inputs = $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_OUT)/$(level)/layout/final.v \
+	$(foreach corner,$(CLOCK_CORNERS),$(SIGNOFF_OUT)/$(level)/parasitics/$(FLAT_SPEF_$(corner)).spef)) \
+	$(foreach corner,$(CLOCK_CORNERS),$(FLAT_LIBS_$(corner)))
+
+# $(call clock_session,level,corner)
+clock_session = echo "clocks of $(1) at $(2), log in $(CLOCK_DIR)/logs/$(1)_$(2).log"; \
+	rm -f $(CLOCK_DIR)/reports/$(1)_$(2).txt; \
+	CLOCK_LEVEL=$(1) CORNER=$(2) CLOCK_REPORTS=$(CLOCK_DIR)/reports CLOCK_LIBS="$(FLAT_LIBS_$(2))" \
+	CLOCK_TOP_NETLIST=$(SIGNOFF_OUT)/hcfar/layout/final.v CLOCK_DET_NETLIST=$(SIGNOFF_OUT)/hcfar_det/layout/final.v \
+	CLOCK_TOP_SPEF=$(SIGNOFF_OUT)/hcfar/parasitics/$(FLAT_SPEF_$(2)).spef \
+	CLOCK_DET_SPEF=$(SIGNOFF_OUT)/hcfar_det/parasitics/$(FLAT_SPEF_$(2)).spef CLOCK_SDC=$(CLOCK_SDC_$(1)) \
+	$(call layout,flow/clock_report.tcl,$(CLOCK_DIR)/logs/$(1)_$(2).log) > /dev/null 2>&1 \
+	  && test -s $(CLOCK_DIR)/reports/$(1)_$(2).txt || { tail -20 $(CLOCK_DIR)/logs/$(1)_$(2).log; exit 1; }; \
+	cat $(CLOCK_DIR)/reports/$(1)_$(2).txt >> $(CLOCK_DIR)/summary.txt;
+
+clock-report:
+	@mkdir -p $(CLOCK_DIR)/logs
+	@for file in $(clock_inputs); do test -f $$file || { echo "clock report: $$file is missing" >&2; exit 1; }; done
+	@printf '%-9s %-5s %-5s %6s %7s %7s %7s %7s %6s %s\n' level corner clock flops least mean most skew macro_pins \
+	  range > $(CLOCK_DIR)/summary.txt
+	@$(foreach level,$(SIGNOFF_LEVELS),$(foreach corner,$(CLOCK_CORNERS),$(call clock_session,$(level),$(corner))))
+	@cat $(CLOCK_DIR)/summary.txt

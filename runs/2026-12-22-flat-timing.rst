@@ -179,6 +179,91 @@ netlist, which has no clock buffers, the target failed on hold as it should::
     func     fast       2.287      0.000    -0.044     -1.417
     flat timing: negative slack, reports in build/timing/base/flat/reports
 
+Clock insertion and skew
+========================
+
+``make clock-report`` (``flow/clock_report.tcl``) times the same sign-off
+netlists and parasitics with the same Liberty, one session for each level and
+corner in func mode: DET alone from its own aclk pin, and the top with DET's
+netlist inside it from the chip's ports. Insertion is taken at every flop on
+the clock's rising edge, midway between early and late, and skew is the
+spread of those arrivals. Clock gates are part of the tree and are left out,
+and the SRAMs' clock pins (19, with both ports of the parent table) are given
+apart, since their branch leads on purpose. DET's mean and skew at each
+corner, and the strip's pclk figures, equal the ``clock_arrival`` and
+``clock_skew_ns`` figures of the two levels' sign-off reports.
+
+.. list-table:: Clocks on sign-off's final netlists (ns)
+   :header-rows: 1
+
+   * - level, clock
+     - corner
+     - flops
+     - insertion least / mean / most
+     - skew
+     - SRAM clock pins
+   * - hcfar_det, aclk
+     - slow
+     - 17,854
+     - 1.678 / 1.768 / 1.877
+     - 0.199
+     - 1.219 to 1.383
+   * - hcfar_det, aclk
+     - typical
+     - 17,854
+     - 1.070 / 1.152 / 1.262
+     - 0.192
+     - 0.779 to 0.932
+   * - hcfar_det, aclk
+     - fast
+     - 17,854
+     - 0.711 / 0.800 / 0.904
+     - 0.193
+     - 0.537 to 0.687
+   * - hcfar, aclk
+     - slow
+     - 17,854
+     - 1.930 / 2.019 / 2.129
+     - 0.199
+     - 1.471 to 1.635
+   * - hcfar, aclk
+     - typical
+     - 17,854
+     - 1.228 / 1.311 / 1.420
+     - 0.192
+     - 0.937 to 1.090
+   * - hcfar, aclk
+     - fast
+     - 17,854
+     - 0.819 / 0.909 / 1.012
+     - 0.193
+     - 0.646 to 0.795
+   * - hcfar, pclk
+     - slow
+     - 208
+     - 0.833 / 0.843 / 0.856
+     - 0.023
+     -
+   * - hcfar, pclk
+     - typical
+     - 208
+     - 0.513 / 0.518 / 0.525
+     - 0.012
+     -
+   * - hcfar, pclk
+     - fast
+     - 208
+     - 0.327 / 0.334 / 0.339
+     - 0.012
+     -
+
+Seen from the chip's aclk port, DET's registers are 0.25 ns (slow) to 0.11 ns
+(fast) later than from its own pin, which is the top's ``clkbuf_0_aclk`` and
+``u_aclk_buf`` and the wire to DET's edge; the skew is DET's own. The SRAM
+branch leads the flops' mean by 0.39 to 0.55 ns at the slow corner. The
+target fails when an input is missing (``clock report: ... final.v is
+missing``) and when a session cannot read its constraints.
+
 Left as it is
 =============
 
