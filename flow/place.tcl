@@ -21,7 +21,7 @@ if {[llength $port_buffer_cells] > 0} {
 
 global_placement -density $place_density -timing_driven
 
-# Chains follow the placement; scan_en and scan_in get their buffers from repair_design
+# Chains follow the placement; scan_in gets its buffers from repair_design, scan_en its own tree
 set scan_out_buffers [get_cells -quiet *scan_out*u_buf]
 if {[llength $scan_out_buffers] > 0} {
   unset_dont_touch $scan_out_buffers
@@ -35,6 +35,8 @@ estimate_parasitics -placement
 if {$port_buffers} {
   buffer_ports
 }
+build_enable_tree scan_en $enable_fanout
+estimate_parasitics -placement
 repair_design
 repair_timing -setup
 detailed_placement
@@ -46,3 +48,10 @@ source flow/ir.tcl
 
 write_db $build/place.odb
 write_def $build/place.def
+
+# Scan enable tree in the stage summary
+lassign [report_enable_tree scan_en aclk] depth widest loads earliest latest
+set summary [open $reports/place_summary.txt a]
+puts $summary [format "%-24s %d levels, fanout at most %d" "scan_en tree" $depth $widest]
+puts $summary [format "%-24s %.3f to %.3f ns at %d loads" "scan_en arrival (slow)" $earliest $latest $loads]
+close $summary

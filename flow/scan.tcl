@@ -186,3 +186,231 @@ proc stitch_scan_chains {chain_numbers scan_in scan_out no_end_patterns} {
     puts "scan: chain $chain has [llength $order] flops"
   }
 }
+
+# Scan enable tree
+# Left to the repairs, DET's scan enable reached its 17,857 loads through chains of up to 29
+# buffers and inverters. We build a balanced tree instead, after global placement: the loads are
+# split by place into groups of at most the fanout limit, each group gets a buffer at its centre,
+# and the new buffers are grouped again until the port's driver can take what is left, so every
+# load sits the same number of buffers from the port. Nets and buffers of the tree are
+# dont_touch, because later repairs would otherwise buffer it anew, and so the buffers are sized
+# here from the wire and pins that each one drives.
+set enable_fanout 8
+set enable_wire_cap 0.2
+set enable_pin_cap 5.0
+set enable_buffer_loads {
+  sg13g2_buf_2  60.0
+  sg13g2_buf_4  150.0
+  sg13g2_buf_8  400.0
+  sg13g2_buf_16 1e9
+}
+
+proc is_repeater {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc load_iterms {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc iterm_place {iterm} {
+  lassign [[$iterm getInst] getLocation] x y
+  return [list [microns $x] [microns $y]]
+}
+
+# The net behind the port's own buffer: the RTL's (dont_touch) if it has one, else the one that
+# buffer_ports put in, else the port's net
+proc enable_root_net {port} {
+  set net [port_net $port]
+  set loads [load_iterms $net]
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    if {[is_repeater $inst] && [$inst isDoNotTouch]} {
+      return [[output_iterm $inst] getNet]
+    }
+  }
+  if {[llength $loads] == 1 && [is_repeater [[lindex $loads 0] getInst]]} {
+    return [[output_iterm [[lindex $loads 0] getInst]] getNet]
+  }
+  return $net
+}
+
+# Buffers and inverter pairs that the earlier repairs left between the port and the loads are
+# taken out, and every load goes onto the root
+proc is_inverter {inst} {
+  return [string match sg13g2_inv_* [[$inst getMaster] getName]]
+}
+
+proc flatten_enable_net {port root} {
+  set removed {}
+  set loads {}
+  set queue [list [list [port_net $port] 0]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue entry]
+    lassign $entry net inverted
+    foreach iterm [load_iterms $net] {
+      set inst [$iterm getInst]
+      set output [output_iterm $inst]
+      if {$output ne "NULL" && [$output getNet] eq $root} {
+        lappend queue [list $root $inverted]
+      } elseif {([is_repeater $inst] || [is_inverter $inst]) && ![$inst isDoNotTouch]} {
+        lappend removed $inst
+        lappend queue [list [$output getNet] [expr {$inverted ^ [is_inverter $inst]}]]
+      } elseif {$inverted} {
+        error "scan: [$inst getName] takes the inverted $port"
+      } elseif {$net ne $root} {
+        lappend loads $iterm
+      }
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $root
+  }
+  foreach inst $removed {
+    set net [[output_iterm $inst] getNet]
+    odb::dbInst_destroy $inst
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  return [llength $removed]
+}
+
+# Groups of at most size loads, {x y iterm} each, by recursive cuts across the wider side. Every
+# group but one is full.
+proc place_groups {loads size} {
+  set count [llength $loads]
+  if {$count <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set groups [expr {($count + $size - 1) / $size}]
+  set split [expr {$groups / 2 * $size}]
+  return [concat [place_groups [lrange $sorted 0 $split-1] $size] [place_groups [lrange $sorted $split end] $size]]
+}
+
+# Smallest buffer for a group: its pins and the wire over their box and to the buffer
+proc enable_buffer_cell {group x y} {
+  set xs [concat $x [lmap load $group {lindex $load 0}]]
+  set ys [concat $y [lmap load $group {lindex $load 1}]]
+  set wire [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set load [expr {$wire * $::enable_wire_cap + $::enable_pin_cap * [llength $group]}]
+  foreach {cell most} $::enable_buffer_loads {
+    if {$load <= $most} {
+      return $cell
+    }
+  }
+}
+
+proc build_enable_tree {port fanout} {
+  set db [ord::get_db]
+  set root [enable_root_net $port]
+  set removed [flatten_enable_net $port $root]
+
+  # A dont_touch driver (the RTL's port buffer) takes no new connection, so it is let go while
+  # the tree is built
+  set driver [driver_iterm $root]
+  set held [expr {$driver ne "NULL" && [[$driver getInst] isDoNotTouch]}]
+  if {$held} {
+    [$driver getInst] setDoNotTouch 0
+  }
+
+  set loads [lmap iterm [load_iterms $root] {concat [iterm_place $iterm] $iterm}]
+  set sinks [llength $loads]
+  set tree_nets [list $root]
+  set tree_buffers {}
+  set level 0
+  while {[llength $loads] > $fanout} {
+    incr level
+    set next {}
+    set index 0
+    foreach group [place_groups $loads $fanout] {
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+      set pins [lmap load $group {sta::db_to_sta_pin [lindex $load 2]}]
+      set buffer [insert_buffer -buffer_cell [enable_buffer_cell $group $x $y] -load_pins $pins \
+        -location [list $x $y] -buffer_name ${port}_tree_${level}_$index -net_name ${port}_tree_${level}_$index]
+      set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+      lappend tree_buffers $inst
+      lappend tree_nets [[$inst findITerm X] getNet]
+      lappend next [list $x $y [$inst findITerm A]]
+      incr index
+    }
+    set loads $next
+  }
+
+  # The root's driver takes the top group, sized like the rest unless the RTL placed it
+  if {$held} {
+    [$driver getInst] setDoNotTouch 1
+  } elseif {$driver ne "NULL" && [is_repeater [$driver getInst]]} {
+    lassign [iterm_place $driver] x y
+    [$driver getInst] swapMaster [$db findMaster [enable_buffer_cell $loads $x $y]]
+  }
+  foreach inst $tree_buffers {
+    $inst setDoNotTouch 1
+  }
+  foreach net $tree_nets {
+    $net setDoNotTouch 1
+  }
+  puts "scan: $port tree of $level levels over $sinks loads, [llength $tree_buffers] buffers, $removed old buffers taken out"
+}
+
+# Depth of the enable's tree in nets from the port, its widest fanout, its loads, and the earliest
+# and latest late arrival at a load with the edge at the port. Call it after the design's last
+# change: the input delay that it sets stays in the session.
+proc report_enable_tree {port clock} {
+  set depth 0
+  set widest 0
+  set sinks {}
+  set level_nets [list [port_net $port]]
+  while {[llength $level_nets] > 0} {
+    incr depth
+    set next {}
+    foreach net $level_nets {
+      set loads [load_iterms $net]
+      set widest [expr {max($widest, [llength $loads])}]
+      foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {[is_repeater $inst] || [is_inverter $inst]} {
+          lappend next [[output_iterm $inst] getNet]
+        } else {
+          lappend sinks $iterm
+        }
+      }
+    }
+    set level_nets $next
+  }
+  set_input_delay 0 -clock $clock [get_ports $port]
+  set earliest 1e9
+  set latest -1e9
+  foreach iterm $sinks {
+    set pin [sta::db_to_sta_pin $iterm]
+    set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+    set earliest [expr {min($earliest, $arrival)}]
+    set latest [expr {max($latest, $arrival)}]
+  }
+  return [list $depth $widest [llength $sinks] $earliest $latest]
+}
