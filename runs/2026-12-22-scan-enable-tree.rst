@@ -83,7 +83,10 @@ on the present DET's, whose clock tree is shorter; see below).
 
 Placement timing did not get worse, and the tree came through the clock tree,
 routing and the ECO whole (6 levels at every stage, no slew, capacitance or
-fanout violation). The run repeats exactly.
+fanout violation). The run repeats exactly, also with the final script. The
+scan shift simulation passed on the trial's netlist after the ECO::
+
+    scan PASS: 16 chains, 17854 flops, 64 alternating bits through each
 
 The clock tree, however, came out about 0.25 ns longer, and with it setup
 after the ECO fell from +0.107 to +0.051 ns. We looked for the cause on the
