@@ -3,7 +3,8 @@
 # Each run of hcfar_tb is simulated on the netlists written from the ECO databases, with the
 # switching activity of every net dumped. Each level's power is then taken from its own database
 # and extracted parasitics with that activity: VDD_DET is all of hcfar_det, VDD_AO every cell of
-# hcfar but u_det. The databases under POWER_FLOW are only read.
+# hcfar but u_det. The databases under POWER_FLOW are only read, and copied first, so that a
+# layout run that rewrites them meanwhile cannot mix two layouts in one result.
 POWER_DIR     ?= build/power
 POWER_FLOW    ?= $(FLOW_BUILD)
 POWER_JOBS    ?= 2
@@ -35,7 +36,8 @@ $(POWER_DIR)/%/eco.sha: FORCE
 
 $(POWER_DIR)/%/eco.v $(POWER_DIR)/%/eco.spef: $(POWER_DIR)/%/eco.sha flow/run_power.tcl
 	@echo "netlist and parasitics of $*, log in $(POWER_DIR)/$*/views.log"
-	@POWER_STEP=views LEVEL=$* BUILD_DIR=$(POWER_FLOW)/$* POWER_LEVEL_DIR=$(POWER_DIR)/$* \
+	@cp $(POWER_FLOW)/$*/eco.odb $(POWER_DIR)/$*/eco.odb
+	@POWER_STEP=views LEVEL=$* BUILD_DIR=$(POWER_DIR)/$* POWER_LEVEL_DIR=$(POWER_DIR)/$* \
 	  $(call layout,flow/run_power.tcl,$(POWER_DIR)/$*/views.log) > /dev/null 2>&1 \
 	  || { tail -20 $(POWER_DIR)/$*/views.log; exit 1; }
 
@@ -56,7 +58,7 @@ $(POWER_DIR)/runs/%.hcfar_det.tsv $(POWER_DIR)/runs/%.hcfar.tsv $(POWER_DIR)/run
 # Power of one level for one run
 # $(call power_session,level,run)
 power_session = @echo "power of $(1) on $(2), log in $(POWER_DIR)/runs/$(2).$(1).log"; \
-	POWER_STEP=power LEVEL=$(1) BUILD_DIR=$(POWER_FLOW)/$(1) POWER_LEVEL_DIR=$(POWER_DIR)/$(1) \
+	POWER_STEP=power LEVEL=$(1) BUILD_DIR=$(POWER_DIR)/$(1) POWER_LEVEL_DIR=$(POWER_DIR)/$(1) \
 	POWER_ACTIVITY=$(POWER_DIR)/runs/$(2).$(1).tsv POWER_OUT=$@.tmp SDC_FILE=$(SDC_$(1)) \
 	LIBS_TYP="$(POWER_LIBS) $(if $(filter hcfar,$(1)),$(POWER_FLOW)/hcfar_det/hcfar_det_typ.lib)" \
 	$(call layout,flow/run_power.tcl,$(POWER_DIR)/runs/$(2).$(1).log) > /dev/null 2>&1 \

@@ -52,13 +52,16 @@ def read_saif(path):
                 scale = int(match.group(1)) * {"fs": 1e-6, "ps": 1e-3, "ns": 1.0, "us": 1e3}[match.group(2)]
             elif text.startswith("(DURATION"):
                 duration = float(text.split()[1].rstrip(")"))
+            elif text == "(SAIFILE":
+                stack.append("")
             elif text.startswith("(INSTANCE"):
                 stack.append(text.split()[1])
             elif text in ("(NET", "(PORT"):
                 stack.append(None)
             elif text == ")":
-                if stack:
-                    stack.pop()
+                if not stack:
+                    raise PowerError(f"{path}:{number}: a bracket closes nothing")
+                stack.pop()
             elif stack and stack[-1] is None:
                 match = SAIF_NET.match(text)
                 if not match:
@@ -68,14 +71,37 @@ def read_saif(path):
                 toggles = int(match.group(5) or 0)
                 scope = "/".join(item for item in stack if item)
                 scopes.setdefault(scope, []).append((name, t0, t1, tx, toggles))
+    if stack:
+        raise PowerError(f"{path}: ends inside {'/'.join(item for item in stack if item) or 'its header'}")
     if scale is None or not duration:
         raise PowerError(f"{path}: no time scale or duration")
     return duration * scale, scale, scopes
 
 
+def window(later, earlier):
+    """Activity between the starts of two dumps of one run, the later one taken from the earlier."""
+    duration_ns, _, scopes = earlier
+    later_ns, _, later_scopes = later
+    if later_ns >= duration_ns:
+        raise PowerError("the second dump must start later than the first")
+    joined = {}
+    for scope, nets in scopes.items():
+        rest = {name: counts for name, *counts in later_scopes.get(scope, [])}
+        if len(rest) != len(nets):
+            raise PowerError(f"the two dumps hold different nets under {scope}")
+        joined[scope] = []
+        for name, *counts in nets:
+            if name not in rest:
+                raise PowerError(f"{name} under {scope} is missing from the second dump")
+            joined[scope].append((name, *(a - b for a, b in zip(counts, rest[name]))))
+    return duration_ns - later_ns, joined
+
+
 def write_activity(args):
     """Split one run's dump into an activity file for each level, and note its length."""
     duration_ns, scale, scopes = read_saif(args.saif)
+    if args.minus:
+        duration_ns, scopes = window(read_saif(args.minus), (duration_ns, scale, scopes))
     info = {"duration_ns": duration_ns}
     for pair in args.level:
         level, scope = pair.split("=", 1)
@@ -197,6 +223,7 @@ def main():
     activity = commands.add_parser("activity", help="activity files of each level from a run's dump")
     activity.add_argument("saif")
     activity.add_argument("--level", action="append", required=True, help="LEVEL=INSTANCE/PATH")
+    activity.add_argument("--minus", help="a dump of the same run that starts later: the window between them")
     activity.add_argument("--clock", default="aclk")
     activity.add_argument("--clock-scope", required=True)
     activity.add_argument("--out", required=True, help="prefix of the files written")
@@ -205,7 +232,7 @@ def main():
     table.add_argument("--design", default="design.json")
     table.add_argument("--dir", required=True)
     table.add_argument("--workload", default="workload")
-    table.add_argument("--unannotated", type=float, default=0.01,
+    table.add_argument("--unannotated", type=float, default=0.0,
                        help="share of a level's pins that may lack activity")
     table.add_argument("--out", required=True)
 
