@@ -52,54 +52,68 @@ for that strategy.
 
 .. list-table:: supply taps on TopMetal1 (6b3a695, to be updated), die 3,864.96 x 2,581.74 um
    :header-rows: 1
-   :widths: 14 10 26 20 30
+   :widths: 12 9 27 13 17 22
 
    * - net
      - edge
      - centre (x, y) um
      - size um
-     - current at workload power
+     - current, workload
+     - current, BIST (estimate)
    * - VDD_DET
      - west
      - (76.00, 668.22), (76.00, 1,928.22)
      - 40 x 28
      - 42.3 mA each
+     - 56 mA each
    * - VDD_DET
      - east
      - (3,788.96, 668.22), (3,788.96, 1,928.22)
      - 40 x 28
      - 37.7 mA each
+     - 50 mA each
    * - VDD_AO
      - south
      - (772.99, 13.69), (1,545.98, 13.69), (2,318.97, 13.69), (3,091.96, 13.69)
      - 28 x 27.37
      - 0.55, 0.09, 0.01 and under 0.01 mA, west to east
+     - less than the workload
    * - VSS
      - west
      - (30.00, 1,018.22), (30.00, 1,578.22)
      - 40 x 28
      - 15.7 mA each
+     - 21 mA each
    * - VSS
      - east
      - (3,834.96, 1,018.22), (3,834.96, 1,578.22)
      - 40 x 28
      - 15.3 mA each
+     - 20 mA each
    * - VSS
      - south
      - (1,201.56, 31.28), (2,662.88, 31.28)
      - 28 x 62.55
      - 49.8 and 49.2 mA
+     - 66 and 65 mA
 
 The block's power on the workload run is 192.2 mW on VDD_DET and 0.75 mW on
 VDD_AO at the typical corner (sign-off's power check on the final netlists,
-``runs/2026-12-21-second-pass.rst``). At 1.2 V that is 160.2 mA and 0.63 mA,
-and the static drop inside the block is sized for 1.25 times that, 200 mA on
-VDD_DET. ``make power`` measures every other bench run on both rails against
-the workload (``runs/2026-12-22-run-power.rst``). The split between taps comes from sign-off's static drop
-solution at the top, which draws all of ``u_det``'s current at its centre.
-The south VSS taps carry most of the ground current, since they meet DET's own
-VSS pins on its south edge directly. VDD_AO's current flows almost all through
-the west-most tap, next to the register file at the strip's west end.
+``runs/2026-12-21-second-pass.rst``). At 1.2 V that is 160.2 mA and 0.63 mA.
+Averaged over each bench run, no other run draws more on either rail
+(``make power``, ``runs/2026-12-22-run-power.rst``). Memory BIST draws more
+while it runs, since it accesses all 18 macros in every cycle: about 1.47
+times the workload on VDD_DET, 254.6 mW or 212 mA when weighted as sign-off
+weights the registers. That figure comes from the layout tool's power on a
+window of the BIST bench run and is an estimate. The supply to VDD_DET should
+be sized for BIST, and 1.25 times its current is 265 mA.
+
+The split between taps comes from sign-off's static drop solution at the top,
+which draws all of ``u_det``'s current at its centre, and the BIST column
+scales it by the same 1.32. The south VSS taps carry most of the ground
+current, since they meet DET's own VSS pins on its south edge directly.
+VDD_AO's current flows almost all through the west-most tap, next to the
+register file at the strip's west end.
 
 .. list-table:: static drop, percent of 1.2 V, sign-off's ir check (6b3a695)
    :header-rows: 1
@@ -121,10 +135,12 @@ the west-most tap, next to the register file at the strip's west end.
      - 0.49
      - 0.13
 
-The requirement is 2% a rail at 1.25 times the workload's power. The drop
-from the chip's bumps or pads to the taps comes on top of the block's own, so
-the chip's grid has the rest of the 2% to itself (at least 1.51% on VSS). The
-taps must be fed on TopMetal1 or from TopMetal2 above them.
+The requirement is 2% a rail at 1.25 times the workload's power. At 1.25
+times BIST's power the same drops scale to 0.45% on VDD_DET and 0.65% on VSS.
+The drop from the chip's bumps or pads to the taps comes on top of the block's
+own, so the chip's grid has the rest of the 2% to itself (at least 1.35% on
+VSS with BIST running). The taps must be fed on TopMetal1 or from TopMetal2
+above them.
 
 Power-up and power-down
 =======================
@@ -381,7 +397,8 @@ be started while DET is on, disabled and drained:
 4. Read STATUS.BIST_PASS and BIST_FAIL.
 
 BIST overwrites every macro, so the next stack starts from cleared memories,
-as after any stop.
+as after any stop. While it runs, VDD_DET draws about 1.47 times the
+workload's power (see the supplies above).
 
 .. list-table:: BIST results
    :header-rows: 1
