@@ -16,11 +16,15 @@ set_layers
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster $antenna_cell]
 set guards 0
+# A net kept whole, such as the scan enable tree's, still takes its diode
 proc guard {net x y} {
   set cell [odb::dbInst_create [ord::get_db_block] $::diode "antenna_guard_[incr ::guards]"]
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$cell findITerm A] connect $net
+  $net setDoNotTouch $kept
 }
 # A place just outside the block, beside its pin
 proc pin_place {iterm box} {
@@ -102,6 +106,14 @@ close $summary
 report_checks -path_delay max -group_path_count 10 -scene slow > $reports/grt_setup.rpt
 report_checks -path_delay min -group_path_count 10 -scene fast > $reports/grt_hold.rpt
 report_wire_length -summary -global_route > $reports/grt_wire.rpt
+
+# A floorplan trial stops after the global route, with its database kept for a look
+if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
+  write_db $build/grt.odb
+  write_def $build/grt.def
+  puts "global route: stopped here for a floorplan trial"
+  exit
+}
 
 # A global route that leaves more overflow stops here for a look, before the long detailed route
 if {$overflow > $grt_overflow_limit} {
