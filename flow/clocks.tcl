@@ -74,19 +74,22 @@ proc nearest_tap {taps x y target delay {skip {}} {reach 0}} {
   }
   if {$best eq ""} {
     if {$reach > 10 * $::macro_tap_reach} {
-      error "clock tree: no tap with room for another load"
+      set open [llength [lmap tap $taps {expr {[llength [[lindex $tap 0] getITerms]] < $::cts_fanout ? 1 : [continue]}}]]
+      error "clock tree: no tap with room for another load ([llength $taps] taps, $open with room, [llength $skip] passed over)"
     }
     return [nearest_tap $taps $x $y $target $delay $skip [expr {2 * $reach}]]
   }
   return $best
 }
 
-# The wrapper's registers: every flop under the macro's parent instance
+# The wrapper's registers: every flop under the macro's parent instance that is on a clock net
 proc macro_registers {macro} {
   set prefix [regsub {u_macro$} [$macro getName] ""]
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string first $prefix [$inst getName]] == 0 && [$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock]} {
+    set clock [$inst findITerm CLK]
+    if {[string first $prefix [$inst getName]] == 0 && $clock ne "NULL" && [$clock getNet] ne "NULL"
+        && ![[$inst getMaster] isBlock]} {
       lappend pins [get_pins "[$inst getName]/CLK"]
     }
   }

@@ -24,7 +24,7 @@ dict for {inst iterms} $macro_pins {
   set end [insert_buffer -buffer_cell $macro_end_buffer -load_pins [macro_clock_pins $inst] \
     -location [beside_macro $inst $x $y $macro_halo] -buffer_name macro_clock_end -net_name macro_clock_end]
   dict set macro_buffers $inst [dict create buffer $buffer end [$block findInst [get_full_name $end]] \
-    registers $registers place [list $x $y] tried {} best {}]
+    registers $registers place [list $x $y] tried {} seen {}]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -50,11 +50,8 @@ for {set round 1} {$round <= $macro_tap_rounds} {incr round} {
     set buffer [dict get $entry buffer]
     set input [$buffer findITerm A]
     set error [lead_error $entry $inst]
-    set best [dict get $entry best]
-    if {$best eq "" || abs($error) < abs([lindex $best 1])} {
-      lassign [pins_centre [list $input]] buffer_x buffer_y
-      dict set entry best [list [list [$input getNet] $buffer_x $buffer_y] $error]
-    }
+    lassign [pins_centre [list $input]] buffer_x buffer_y
+    dict lappend entry seen [list [list [$input getNet] $buffer_x $buffer_y] $error]
     if {abs($error) > $macro_lead_tolerance} {
       lassign [dict get $entry place] x y
       lassign [pins_centre [list $input]] buffer_x buffer_y
@@ -78,11 +75,22 @@ for {set round 1} {$round <= $macro_tap_rounds} {incr round} {
   estimate_parasitics -placement
 }
 
+# Each macro then takes the best tap it has tried that still has room for the buffer. A tap
+# filled to the fanout limit by other macros' buffers meanwhile is passed over.
 dict for {inst entry} $macro_buffers {
-  lassign [dict get $entry best] tap error
-  set room [expr {[llength [[lindex $tap 0] getITerms]] < $cts_fanout}]
-  if {abs([lead_error $entry $inst]) > abs($error) && $room} {
-    move_buffer [dict get $entry buffer] $tap
+  set buffer [dict get $entry buffer]
+  set current [[$buffer findITerm A] getNet]
+  set error [lead_error $entry $inst]
+  foreach candidate [lsort -command {apply {{a b} {expr {abs($a) < abs($b) ? -1 : abs($a) > abs($b)}}}} \
+      -index 1 [dict get $entry seen]] {
+    lassign $candidate tap tap_error
+    if {abs($tap_error) >= abs($error)} {
+      break
+    }
+    if {[lindex $tap 0] eq $current || [llength [[lindex $tap 0] getITerms]] < $cts_fanout} {
+      move_buffer $buffer $tap
+      break
+    }
   }
 }
 detailed_placement
