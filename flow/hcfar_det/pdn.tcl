@@ -46,10 +46,11 @@ foreach inst [$block getInsts] {
 
 pdngen
 
-# pdngen mends the channel between the label store and the parent table with a Metal5 strap
-# across the whole core, whose TopVia1 row lands on the core grid's via stacks at every Metal4
-# tie (cut spacing and shorts). The macros have straps enough without it, so it goes, with its
-# vias and the pins at its ends.
+# pdngen mends channels between macros with Metal5 straps of the core grid, whose TopVia1 rows
+# land on the core grid's via stacks at every Metal4 tie (cut spacing and shorts). The core grid
+# has no Metal5 of its own, so every Metal5 strap that reaches beyond a macro goes, with its vias
+# outside the macros. Where such a strap also served as a macro's own strap, the macro gets that
+# part back, with a TopVia1 array under a TopMetal1 strap of its net, unless one is already there.
 proc via_layers {box} {
   set via [$box getTechVia]
   if {$via eq "NULL"} {
@@ -58,32 +59,31 @@ proc via_layers {box} {
   return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
 }
 
-set core_span [expr {0.9 * [[$block getCoreArea] dx]}]
-foreach net $supply_nets {
-  foreach wire [[$block findNet $net] getSWires] {
-    set straps {}
-    foreach box [$wire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "Metal5" && [$box getDX] > $core_span} {
-        lappend straps [list [$box yMin] [$box yMax]]
-        odb::dbSBox_destroy $box
-      }
+# TopVia1 array along a Metal5 strap under TopMetal1: 0.42 um cuts at 0.42 um spacing
+proc top_via_array {width height} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set columns [expr {int(($width - 0.84 + 0.42) / 0.84)}]
+  set rows [expr {int(($height - 1.26 + 0.42) / 0.84)}]
+  set name "grid_topvia_${columns}x$rows"
+  set via [$block findVia $name]
+  if {$via eq "NULL"} {
+    set via [odb::dbVia_create $block $name]
+    set params [odb::new_dbViaParams]
+    $params setBottomLayer [$tech findLayer Metal5]
+    $params setCutLayer [$tech findLayer TopVia1]
+    $params setTopLayer [$tech findLayer TopMetal1]
+    foreach {setting value} {XCutSize 0.42 YCutSize 0.42 XCutSpacing 0.42 YCutSpacing 0.42 XBottomEnclosure 0.1
+        YBottomEnclosure 0.1 XTopEnclosure 0.42 YTopEnclosure 0.63} {
+      $params set$setting [dbu $value]
     }
-    foreach box [$wire getWires] {
-      if {![$box isVia] || "Metal5" ni [via_layers $box]} {
-        continue
-      }
-      foreach strap $straps {
-        if {[$box yMin] >= [lindex $strap 0] && [$box yMax] <= [lindex $strap 1]} {
-          odb::dbSBox_destroy $box
-          break
-        }
-      }
-    }
+    $params setNumCutRows $rows
+    $params setNumCutCols $columns
+    $via setViaParams $params
   }
+  return $via
 }
-# Where a macro grid's Metal5 strap overhangs its macro by less than a strap width, pdngen joins
-# it to a Metal4 tie of the core grid with a sliver Via4, which collides with the tie's own via
-# stack to TopMetal1. Via4s outside the macros with no TopVia1 above them are such slivers.
+
 set macro_boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
 proc inside_macro {x y} {
   foreach box $::macro_boxes {
@@ -93,6 +93,87 @@ proc inside_macro {x y} {
   }
   return 0
 }
+proc within_macro {box margin} {
+  foreach macro $::macro_boxes {
+    if {[$box xMin] >= [$macro xMin] - $margin && [$box xMax] <= [$macro xMax] + $margin
+        && [$box yMin] >= [$macro yMin] - $margin && [$box yMax] <= [$macro yMax] + $margin} {
+      return 1
+    }
+  }
+  return 0
+}
+proc overlaps {box x0 y0 x1 y1} {
+  return [expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}]
+}
+
+set margin [dbu $macro_halo]
+foreach net $supply_nets {
+  foreach wire [[$block findNet $net] getSWires] {
+    set straps {}
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "Metal5" && ![within_macro $box $margin]} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$box getTechLayer]]
+        odb::dbSBox_destroy $box
+      }
+    }
+    foreach box [$wire getWires] {
+      if {![$box isVia] || "Metal5" ni [via_layers $box] || [inside_macro [$box xCenter] [$box yCenter]]} {
+        continue
+      }
+      foreach strap $straps {
+        lassign $strap x0 y0 x1 y1
+        if {[$box xCenter] >= $x0 && [$box xCenter] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+          odb::dbSBox_destroy $box
+          break
+        }
+      }
+    }
+
+    set top_straps {}
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"} {
+        lappend top_straps [list [$box yMin] [$box yMax]]
+      }
+    }
+    foreach strap $straps {
+      lassign $strap x0 low x1 high layer
+      foreach macro $macro_boxes {
+        if {$low < [$macro yMin] || $high > [$macro yMax] || $x1 <= [$macro xMin] || $x0 >= [$macro xMax]} {
+          continue
+        }
+        set strapped 0
+        set via_there 0
+        foreach box [$wire getWires] {
+          if {![overlaps $box [$macro xMin] $low [$macro xMax] $high]} {
+            continue
+          }
+          if {![$box isVia] && [[$box getTechLayer] getName] eq "Metal5"} {
+            set strapped 1
+          } elseif {[$box isVia] && [via_layers $box] eq {Metal5 TopMetal1}} {
+            set via_there 1
+          }
+        }
+        if {!$strapped} {
+          odb::dbSBox_create $wire $layer [$macro xMin] $low [$macro xMax] $high STRIPE
+        }
+        set covered 0
+        foreach top $top_straps {
+          if {[lindex $top 0] <= $low && [lindex $top 1] >= $high} {
+            set covered 1
+          }
+        }
+        if {$covered && !$via_there} {
+          odb::dbSBox_create $wire [top_via_array [microns [$macro dx]] [microns [expr {$high - $low}]]] \
+            [expr {([$macro xMin] + [$macro xMax]) / 2}] [expr {($low + $high) / 2}] STRIPE
+        }
+      }
+    }
+  }
+}
+
+# Where a macro grid's Metal5 strap overhangs its macro by less than a strap width, pdngen joins
+# it to a Metal4 tie of the core grid with a sliver Via4, which collides with the tie's own via
+# stack to TopMetal1. Via4s outside the macros with no TopVia1 above them are such slivers.
 foreach net $supply_nets {
   foreach wire [[$block findNet $net] getSWires] {
     set stacks {}
@@ -116,6 +197,38 @@ foreach term [$block getBTerms] {
       if {[[$box getTechLayer] getName] eq "Metal5"} {
         odb::dbBox_destroy $box
       }
+    }
+  }
+}
+
+# The top joins each strap only at its ends on the east and west edges, so only those ends are
+# pins: the straps between them are drawn metal, and DET's own drop analysis then counts their
+# resistance as the integrated block sees it
+set die_right [[$block getDieArea] xMax]
+set stub [dbu $edge_pin_length]
+foreach net $supply_nets {
+  set term [$block findBTerm $net]
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "TopMetal1"} {
+        continue
+      }
+      set ends {}
+      if {[$box xMin] == 0} {
+        lappend ends [list 0 $stub]
+      }
+      if {[$box xMax] == $die_right} {
+        lappend ends [list [expr {$die_right - $stub}] $die_right]
+      }
+      foreach end $ends {
+        set edge_pin [odb::dbBPin_create $term]
+        odb::dbBox_create $edge_pin $top_layer [lindex $end 0] [$box yMin] [lindex $end 1] [$box yMax]
+        $edge_pin setPlacementStatus FIRM
+      }
+      odb::dbBox_destroy $box
+    }
+    if {[llength [$pin getBoxes]] == 0} {
+      odb::dbBPin_destroy $pin
     }
   }
 }
