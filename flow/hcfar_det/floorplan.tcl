@@ -45,30 +45,36 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
-# Four tiles side by side fix the width: an outer channel at each end and a wider one between
-# tiles, which carries the upper macros' data and write words of the tiles on both sides
-set core_width [snap [expr {4 * $macro_width + 2 * $channel + 3 * $tile_gap}] $site_width]
-set core_height [expr {$core_area / $core_width}]
+# Core at the planned utilization, shaped so that the chip's die, which adds the trunks across and
+# the strip above and below, comes out at chip_aspect: W^2 + (a - k b) W - k A = 0
+set extra_width [expr {2 * $core_margin_x + $top_extra_width}]
+set extra_height [expr {2 * $core_margin + $top_extra_height}]
+set linear [expr {$extra_width - $chip_aspect * $extra_height}]
+set core_width [expr {(-$linear + sqrt($linear * $linear + 4 * $chip_aspect * $core_area)) / 2}]
+set core_width [snap $core_width $site_width]
+set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 
-# The tile stack on top and the labeler stack in the south-east bound the height from below
-set tile_stack [expr {3 * $macro_height + $pin_channel + $stack_gap}]
-set labeler_stack [expr {$south_keep + [microns [[[lindex $parent_table 0] getMaster] getHeight]] + $labeler_gap \
-  + 2 * $macro_height + $stack_gap}]
-set least_height [expr {$tile_stack + $labeler_stack + 2 * $channel}]
+# Tiles two by two in the north-west, each as planned: upper and middle macros facing across the
+# pin channel and the third facing the lanes below it, which for the northern pair sit in the tile
+# band and for the southern pair in the open south. The labeler's macros and the statistics stand
+# in a column on the east edge, above the object pins, in pairs that face bands of their own toward
+# the middle. The middle stays open from the clock pin northward, so that the clock tree reaches
+# the tile band and the column's bands without detours.
+set tile_heights [lmap pin_channel $pin_channels {expr {3 * $macro_height + $pin_channel + $stack_gap}}]
+set block_height [expr {[tcl::mathop::+ {*}$tile_heights] + $tile_band}]
+set block_width [expr {2 * $macro_width + 2 * $channel + $tile_gap}]
+set small_height [microns [[[lindex $parent_table 0] getMaster] getHeight]]
+set column_height [expr {$south_keep + $small_height + $labeler_band + 5 * $macro_height + 2 * $statistics_band \
+  + $column_gap + $stack_gap}]
+set least_height [expr {max($block_height + $south_height, $column_height)}]
 if {$core_height < $least_height} {
-  puts "floorplan: the area asks for [format %.0f $core_height] um of height, the macro stacks for [format %.0f $least_height]"
-  set core_height $least_height
+  puts [format "floorplan: the area asks for %.0f um of height, the macro stacks for %.0f" $core_height $least_height]
+  set core_height [expr {ceil($least_height / $row_height) * $row_height}]
 }
-# The chip's die is about 1.5:1 with its long edge south. The tiles fix DET's width, so DET is
-# made tall enough for the top's die, which adds the trunks across and the strip above and below,
-# to come out at chip_aspect; utilization then falls below the planned start
-set aspect_height [expr {($core_width + 2 * $core_margin_x + $top_extra_width) / $chip_aspect \
-  - $top_extra_height - 2 * $core_margin}]
-if {$core_height < $aspect_height} {
-  puts [format "floorplan: the area asks for %.0f um of height, the die's aspect for %.0f" $core_height $aspect_height]
-  set core_height $aspect_height
+if {$block_width + $middle_width + $macro_width > $core_width} {
+  error [format "floorplan: the tiles, the middle and the statistics need %.0f um, the core is %.0f um wide" \
+    [expr {$block_width + $middle_width + $macro_width}] $core_width]
 }
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um" $cell_area $macro_area $core_width $core_height]
 
 set die_width [expr {$core_width + 2 * $core_margin_x}]
@@ -88,42 +94,49 @@ proc put_macro {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
-# Line-buffer tiles: the upper pair faces across the pin channel, the third faces the lanes below
-set top_row [expr {$core_top - $macro_height}]
+# Tiles
+set rows {}
+set tops {}
+set top $core_top
+foreach pin_channel $pin_channels tile_height $tile_heights {
+  lappend tops $top
+  lappend rows [list [expr {$top - $macro_height}] [expr {$top - 2 * $macro_height - $pin_channel}] \
+    [expr {$top - 3 * $macro_height - $pin_channel - $stack_gap}]]
+  set top [expr {$top - $tile_height - $tile_band}]
+}
 for {set tile 0} {$tile < 4} {incr tile} {
-  set x [expr {$core_left + $channel + $tile * ($macro_width + $tile_gap)}]
-  lassign [lrange $line_buffer [expr {3 * $tile}] [expr {3 * $tile + 2}]] upper middle lower
-  put_macro $upper $x $top_row R0
-  put_macro $middle $x [expr {$top_row - $pin_channel - $macro_height}] MX
-  put_macro $lower $x [expr {$top_row - $pin_channel - $stack_gap - 2 * $macro_height}] R0
+  set x [expr {$core_left + $channel + ($tile % 2) * ($macro_width + $tile_gap)}]
+  foreach inst [lrange $line_buffer [expr {3 * $tile}] [expr {3 * $tile + 2}]] y [lindex $rows [expr {$tile / 2}]] \
+      orientation {R0 MX R0} {
+    put_macro $inst $x $y $orientation
+  }
 }
 
-# Labeler group in the south-east. The statistics macros stand back to back: the upper pair faces up
-# into the open logic and the lower pair down into the labeler's band, where the label store and
-# parent table face up. Facing pairs across a closed channel overflowed global routing there.
-set east_column [expr {$core_right - $channel - $macro_width}]
-set west_column [expr {$east_column - $statistics_gap - $macro_width}]
-set small_row [expr {$core_bottom + $south_keep}]
-set small_height [microns [[[lindex $parent_table 0] getMaster] getHeight]]
-set lower_row [expr {$small_row + $small_height + $labeler_gap}]
-set upper_row [expr {$lower_row + $macro_height + $stack_gap}]
-put_macro [lindex $statistics 0] $west_column $upper_row MX
-put_macro [lindex $statistics 1] $east_column $upper_row MX
-put_macro [lindex $statistics 2] $west_column $lower_row R0
-put_macro [lindex $statistics 3] $east_column $lower_row R0
-put_macro [lindex $label_store 0] $west_column $small_row MX
-set label_width [microns [[[lindex $label_store 0] getMaster] getWidth]]
-put_macro [lindex $parent_table 0] [expr {$west_column + $label_width + $channel}] $small_row MX
+# East column, bottom up: the parent table and the label store facing across the labeler band, then
+# the statistics in two pairs, each facing across its own band, back to back
+set column_x [expr {$core_right - $macro_width}]
+set y [expr {$core_bottom + $south_keep}]
+put_macro [lindex $parent_table 0] [expr {$core_right - [microns [[[lindex $parent_table 0] getMaster] getWidth]]}] $y MX
+set y [expr {$y + $small_height + $labeler_band}]
+put_macro [lindex $label_store 0] [expr {$core_right - [microns [[[lindex $label_store 0] getMaster] getWidth]]}] $y R0
+set y [expr {$y + $macro_height + $column_gap}]
+foreach inst [lreverse $statistics] orientation {MX R0 MX R0} gap [list $statistics_band $stack_gap $statistics_band 0] {
+  put_macro $inst $column_x $y $orientation
+  set y [expr {$y + $macro_height + $gap}]
+}
 
 # Keep-outs: no rows under a macro or its halo
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Channels beside the tiles stay thinly filled, so that the lanes' wires pass them
-set tile_bottom [expr {$top_row - $pin_channel - $stack_gap - 2 * $macro_height}]
-set x $core_left
-foreach width [list $channel $tile_gap $tile_gap $tile_gap $channel] {
-  create_blockage -region [list $x $tile_bottom [expr {$x + $width}] $core_top] -max_density [expr {100 * $channel_density}]
-  set x [expr {$x + $width + $macro_width}]
+# The gaps beside the tiles stay thinly filled, so that the pin channels' wires pass them on the
+# way to the lanes
+foreach top $tops tile_height $tile_heights {
+  set bottom [expr {$top - $tile_height}]
+  set x $core_left
+  foreach width [list $channel $tile_gap $channel] {
+    create_blockage -region [list $x $bottom [expr {$x + $width}] $top] -max_density [expr {100 * $channel_density}]
+    set x [expr {$x + $width + $macro_width}]
+  }
 }
 
 # Pins: streams in the fabric's order, control at the west end of the south edge

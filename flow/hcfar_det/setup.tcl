@@ -4,23 +4,29 @@
 set utilization 0.62
 set core_margin 7.56
 set core_margin_x 7.68
-set channel 70.0
-# The gaps between tiles carry the wires of the macros on both sides, and the gap between the
-# statistics columns those from the lower pair up to the logic above; 70 um overflowed global
-# routing in both, and 180 um between the statistics columns
-set tile_gap 120.0
-set statistics_gap 240.0
-set pin_channel 100.0
+# The gaps beside the tiles carry the pin channels' wires to the lanes: 82 um between four tiles
+# side by side overflowed, and the tiles two by two route with these
+set channel 90.0
+set tile_gap 150.0
+# Pin channels of the northern and southern tiles. The southern tiles' lanes lie in the open south,
+# and the placer put half again as much of their logic into their pin channel as the northern tiles'
+# took (46% against 27% full), which overflowed it along its length at 100 um.
+set pin_channels {100.0 150.0}
+set tile_band 200.0
+set south_height 550.0
+set middle_width 500.0
+set labeler_band 250.0
+set statistics_band 240.0
+set column_gap 40.0
 set stack_gap 7.56
 set macro_halo 10.0
 set channel_density 0.3
 set south_keep 100.0
-set labeler_gap 170.0
 
 # The chip's aspect, and what the top adds around DET: two supply trunks a side with their
 # spacing across, the always-on strip and the top margin in height
 set chip_aspect 1.5
-set top_extra_width 215.0
+set top_extra_width 200.0
 set top_extra_height 90.0
 
 # Line-buffer and statistics macros are told apart by their instance names
@@ -32,7 +38,9 @@ set pin_layer Metal4
 set control_pitch 3.0
 set stream_pitch 8.0
 set control_start 30.0
-set stream_start 620.0
+# The streams start east enough that the clock pin, between the voxel and range pins, stands in the
+# open middle east of the tiles
+set stream_start 1100.0
 
 # Power grid
 set supply_nets {VDD_DET VSS}
@@ -43,7 +51,8 @@ set top_width 16.8
 set top_pitch 140.0
 set macro_strap_width 6.0
 set south_ground_pins {0.3 0.7}
-set south_pin_width 40.0
+set south_pin_width 28.0
+set edge_pin_length 3.0
 
 # Scan
 set scan_chains {}
@@ -106,7 +115,10 @@ set port_outputs {s_axis_tready m_range_t* m_obj_t* scan_out*}
 # counted against the cut capacity, so a few hundred markers still find free tracks.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set grt_overflow_limit 300
-set grt_least_slack -0.3
+# The port paths of the object records come out of global route up to 0.35 ns short, and the
+# router's extraction and the ECO take them back (-0.12 ns after routing, +0.02 ns after the ECO),
+# so the stage goes on down to -0.45 ns
+set grt_least_slack -0.45
 
 # Antennas and fill
 set antenna_cell sg13g2_antennanp
