@@ -61,6 +61,9 @@ set macro_power {
 # Placement
 set place_density 0.60
 set port_buffers 0
+# Routing joins a guard diode to the scan enable's net at each of DET's scan_en pins, so the tree
+# leaves room for one on every net
+set enable_fanout 7
 
 # Clock tree: pclk's registers in the strip, and aclk to DET's pin, whose model gives the latency
 # inside DET that the tree allows for
