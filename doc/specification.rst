@@ -735,8 +735,9 @@ by the labeler.
 Floorplan
 =========
 
-The floorplan follows the data flow from the fabric on the south edge. The
-figures are those of the routed layout in ``runs/2026-12-21-second-pass.rst``.
+The floorplan follows the data flow from the fabric on the south edge, and is
+sized for the starting utilization of 62%. The figures are those of the routed
+layout recorded in ``runs/2026-12-22-floorplan.rst``.
 
 .. list-table:: outlines
    :header-rows: 1
@@ -745,75 +746,76 @@ figures are those of the routed layout in ``runs/2026-12-21-second-pass.rst``.
      - size
      - note
    * - DET
-     - 3,653.3 x 2,491.0 um
-     - core 3,637.9 x 2,475.9 um at 50.6% utilization (cells, scan flops and
-       macros over the core)
+     - 3,279.4 x 2,230.2 um
+     - core 3,264.0 x 2,215.1 um, cells, scan flops and macros over the core
+       at 62%
    * - top die
-     - 3,865.0 x 2,581.7 um (1.50:1)
-     - DET at (105.6, 83.2) um, the always-on strip below it
+     - about 3,479 x 2,320 um (1.50:1, 8.07 mm2)
+     - DET above the always-on strip, the goal is at most 8.35 mm2
    * - always-on strip
      - 80 um high, along the south edge
-     - registers, sequencer, clamps and one buffer a port (the strip's scan
-       input gets its buffer from the ECO's hold repair)
+     - registers, sequencer, clamps and one buffer a port
    * - east and west margins
-     - 106 um a side
-     - a VDD_DET and a VSS trunk on TopMetal1 each, 40 um wide in two straps,
-       with their spacing
+     - about 100 um a side
+     - a VDD_DET and a VSS trunk on TopMetal1 each, in two straps, with their
+       spacing
 
-The four line-buffer tiles stand side by side across DET's north half, three
-512x64 macros each, all in R0 or MX with their pins on the bottom edge. In a
-tile the upper two macros face each other across a 100 um pin channel and the
-third faces the lane logic below it. Each tile sends its 192 read bits and
-takes its 96 write bits through the gaps beside it, so the gaps between tiles
-are 120 um (the outer ones 70 um): at 70 um global routing overflowed by 7,314
-markers, because a channel closed by macros on both sides can only be left
-along its length. The four statistics macros stand back to back south-east,
-the upper pair facing up into the logic and the lower pair down into the
-labeler's band (170 um high), with a 240 um gap between the two columns for
-the wires of the lower pair. The label store and the parent table sit at the
-south edge below them, next to the object pins. range_cfar and mbist fill the
-centre, voxel_in sits under the voxel pins, peak_pick and range_out toward the
-range pins, and det_ctrl at the south-west corner beside the registers in the
-strip. Only the macros and pins are placed by script; the placer finds the
-rest from the connectivity.
+The four line-buffer tiles stand two by two in DET's north-west, three 512x64
+macros each, all in R0 or MX with their pins on the bottom edge. In a tile the
+upper two macros face each other across a pin channel and the third faces the
+lane logic below it. For the northern pair that logic sits in a 200 um band
+between the pairs, and for the southern pair in the open south. The pin
+channels hold the macros' own registers (read data, write data and the BIST
+comparators), and everything else leaves them through the gaps beside the
+tiles, 90 um at the outer edges and 150 um between the tiles. The southern
+pair's pin channel is 150 um and the northern pair's 100 um, because the
+placer draws more of the southern tiles' logic into theirs. A tile still sends
+its 192 read bits and takes its 96 write bits in parallel: the plan's
+serialization to 32 bits a cycle was only needed for four tiles side by side,
+which cannot fit the die goal.
 
-DET's stream pins run along its south edge in the fabric's order, and its
-control pins (``cfg_``, ``sts_``, reset and scan) at the west end of the same
-edge. ``aclk`` enters where the fabric's order puts it (x = 1,428 um), and the
-clock tree's root buffer stands at that pin.
+The parent table, the label store and the four statistics macros stand in a
+column on the east edge, above the object pins, from the south up: the parent
+table and the label store facing each other across the labeler's 250 um band,
+then the statistics in two pairs, each pair facing across a 240 um band of its
+own. The middle between the tiles and the column stays open from the south
+edge to the north edge. range_cfar, peak_pick and the object logic fill it and
+the south, voxel_in sits under the voxel pins, and det_ctrl in the south-west
+corner beside the registers in the strip. Only the macros and pins are placed
+by script; the placer finds the rest from the connectivity.
 
-Four 784 um tiles with their channels fix DET's width at about 3,650 um. At
-the planned 62% its height would follow from the area (1,990 um) and the die
-would be 1.85:1, so DET's core is made tall enough for the top's die to come
-out at 1.5:1 instead (``chip_aspect`` in the flow's settings), and its
-utilization falls to 50.6%. The extra height lies between the tiles and the
-labeler group, where the lanes' logic stands. The top's trunks are sized from
-DET's height, so they are set first and the die around them.
+DET's stream pins run along its south edge in the fabric's order from x =
+1,100 um, so that ``aclk`` (x = 1,908 um), between the voxel and range pins,
+enters at the foot of the open middle and the clock tree's first levels run
+straight north from it. The control pins (``cfg_``, ``sts_``, reset and scan)
+stand at the west end of the same edge.
 
-The strip was first 60 um high. At its west end DET's status and
-configuration pins meet the register file and the APB wires from the west
-edge, and there detailed routing left 521 violations; at 80 um it routes
-clean.
+The core follows from the area at 62%, shaped so that the top's die, which
+adds the trunks across and the strip and margins in height, comes out at
+1.5:1. The top's trunks are sized from DET's height, so they are set first and
+the die around them.
 
 Power grid
 ----------
 
-DET's supply pins line its east and west edges on TopMetal1, and VSS also has
-pins on its south edge under the top's two south ground taps. Inside DET the
-sideways sheet is TopMetal1 drawn east-west at 12% of the pitch a net (8%
-dropped 1.63% with the taps' spread), tied to the rows by Metal4 straps, and
-each macro's Metal4 supply pins are crossed by Metal5 straps. The top draws
-40 um trunks along the east and west edges from the taps, sized from its 0.3%
-share of the drop at 211 mW, and 106 um is kept on each side for a trunk of
-each net and their spacing. DET's VSS pins reach the outer trunk on Metal5
-bridges under the VDD_DET trunk.
+DET's supply pins are the east and west ends (3 um) of its TopMetal1 straps,
+where the top's trunks join them, and VSS also has two 28 um pins on its south
+edge under the top's two south ground taps. The straps between the ends are
+drawn metal, so DET's own drop analysis counts them as the integrated block
+sees them, and the two levels' figures add up to the drop of the block. Inside
+DET the sideways sheet is TopMetal1 drawn east-west at 12% of the pitch a net
+(8% dropped 1.63% with the taps' spread), tied to the rows by Metal4 straps,
+and each macro's Metal4 supply pins are crossed by Metal5 straps. The top draws
+trunks along the east and west edges from the taps, sized from its 0.3% share
+of the drop at 211 mW over DET's height (36 um for the present floorplan), and
+keeps about 100 um on each side for a trunk of each net and their spacing.
+DET's VSS pins reach the outer trunk on Metal5 bridges under the VDD_DET trunk.
 
 The kit asks for slits in Metal5 and TopMetal1 wider than 30 um, so no supply
-shape of the top is: each trunk is two 18 um straps with a 4 um slit, joined
-at every DET pin row and tap, the bridges are 24 um high and the tap pads
-28 um wide. A trunk tap stands midway between two of DET's pin rows of its
-net. DET's two south VSS pins are still 40 um wide (listed in
-``signoff/pending``).
+shape of either level is: each trunk is two straps with a 4 um slit, joined
+at every DET pin row and tap, the bridges are 24 um high, the tap pads and
+DET's south VSS pins 28 um wide. A trunk tap stands midway between two of DET's pin rows of its
+net. DET's two south VSS pins are 28 um wide.
 
 .. list-table:: static drop at the workload's power, sign-off's ir check
    :header-rows: 1
