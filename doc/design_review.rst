@@ -165,3 +165,93 @@ run on the final layout of both levels and passes
      - top floorplan (40 um trunks, 106 um a side); sign-off ir at the top
        with DET's current, VDD_DET 0.08% and VSS 0.23%
        (``runs/2026-12-21-second-pass.rst``)
+
+Floorplan with the tiles two by two
+===================================
+
+The floorplan change of ``runs/2026-12-22-floorplan.rst`` (tiles two by two,
+the labeler and statistics macros in an east column, stream pins from
+x = 1,100 um, DET's supply pins cut to the 3 um ends of its TopMetal1 straps)
+was reviewed in the same way. The specification's Floorplan and Power grid
+sections were read with the routed layout of both levels built from the
+floorplan and grid scripts of commits 74530e4 and 4f363c6: the flow's own
+reports, its IR estimate at placement, the DEF and DET's abstract, and the
+floorplan rule script run on DET's placed DEF. Sign-off was not run on this
+layout, so electrical, ir, flat timing, DRC and LVS of the change are unchecked
+here. Currents are at 211 mW (176 mA, half a side), and a TopMetal1 trunk of
+32 um of metal has 0.66 mohm/um.
+
+.. list-table:: findings on the floorplan change
+   :header-rows: 1
+   :widths: 4 26 8 30 32
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The top's VSS taps stand at 3/8 and 5/8 of DET's height, but the trunk
+       width comes from I Rs L / (64 W), which holds for taps at the quarter
+       points. Above the upper east VSS tap (y = 1,438 um) six VSS pin rows,
+       70 to 770 um from it, draw 5.5 mA each and drop 9.1 mV (0.76%) along
+       the trunk alone. The flow's estimate on the routed top reads 7.5 mV
+       (0.63%). At the workload run's 192 mW that is still 0.57% or more,
+       about twice the top's 0.3% limit.
+     - high
+     - open
+     - open
+   * - F2
+     - The same formula counts the 4 um slit as metal, so the 36 um VDD_DET
+       trunk has 32 um. Four pin rows at 70 to 490 um from each tap, 5.5 mA
+       each, drop 4.0 mV (0.34%), and the flow's estimate reads 3.99 mV. At
+       192 mW that is 3.7 mV (0.31%) against the top's 0.3%.
+     - medium
+     - open
+     - open
+   * - F3
+     - The static drop table of the Power grid section and its 54 and 56 pin
+       shapes belong to the second-pass layout, whose DET pins ran along its
+       edges and whose trunks were 40 um. The changed DET has 32 pin ends a
+       net on each of its east and west edges and 36 um trunks, and no sign-off
+       ir has run on it. The flow's estimates of the two levels add up to
+       1.18% on VDD_DET (0.85% and 0.33%) and 1.14% on VSS (0.51% and
+       0.63%), or 1.48% and 1.43% at 1.25 times, where the section states at
+       most 0.49%. Both stay within 2%, but the table hides F1 and F2.
+     - low
+     - open
+     - open
+   * - F4
+     - The upper statistics pair's read words reach the accumulators in the
+       lower pair's band across both lower macros. The column's bands open
+       only to the west, and the macros block Metal2 to Metal4, so those
+       wires run long on Metal5. After routing 18 drivers in the statistics
+       bands load more than the library's 0.30 pF, and 5 still do after the
+       ECO.
+       For example ``max_cap37402`` (sg13g2_buf_1 at y = 1,686 um) takes bit 52
+       of statistics macro 0's read register down to y = 1,206 um at 0.34 pF.
+       The second-pass layout had none, and ``signoff/pending`` lists none.
+     - medium
+     - open
+     - open
+   * - F5
+     - Five macros reach past the core's east edge (x = 3,271.68 um): the
+       label store by 0.42 um and the four statistics macros by 0.10 um. The
+       floorplan rule script counts only cells wholly inside the core, so it
+       reports 53.7% utilization for a placement at 63.1%, and a placement of
+       up to about 81% would pass its 72% rule.
+     - low
+     - open
+     - open
+   * - F6
+     - The Floorplan section places voxel_in under the voxel pins and det_ctrl
+       in the south-west corner. In the routed layout voxel_in's cells lie 590
+       to 1,436 um above the south edge, ``s_axis_tdata[95]`` runs from its
+       input buffer at the pin to logic at y = 1,077 um, and det_ctrl spreads
+       from x = 140 to 2,198 um. The stream inputs carry that wire inside
+       their budget: ``s_axis_tvalid`` to ``u_voxel_in.a_row[2]`` meets setup
+       by 0.03 ns at the slow corner with four hold delay cells (2.6 ns) in
+       series.
+     - low
+     - open
+     - open
