@@ -55,9 +55,36 @@ foreach inst [$block getInsts] {
 # Repairs, with the fill taken out so that new cells find sites
 remove_fillers
 global_route -start_incremental
+# The repair works on global routes, which read some long Metal5 wires in the statistics column
+# lighter than extraction does: its size-1 buffers there came out over their 0.30 pF limit on the
+# extracted wires, so it takes size 2 and up
+set_dont_use [get_lib_cells sg13g2_buf_1]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_target -skip_cell_moves
 repair_timing -hold -hold_margin $eco_hold_target -hold_missed_only -skip_cell_moves
+
+# Every input port drives one buffer (or delay buffer) alone, as sign-off wants: the repair after
+# the tree had put det_rst_n's reset synchronizer straight on its port, beside a buffer of its own
+set port_fixes 0
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {[$term getIoType] ne "INPUT" || [$term getName] eq $clock_port || $net eq "NULL"
+      || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set first [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] == 1 && ([string match sg13g2_buf_* [$first getName]]
+      || [string match sg13g2_dlygate* [$first getName]])} {
+    continue
+  }
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name port_buffer_[incr port_fixes] \
+    -net_name port_net_$port_fixes
+  puts "eco: a buffer between [$term getName] and its [llength $loads] loads"
+}
 
 # New and resized cells move into free sites; every other cell stays locked where it is
 set changed {}

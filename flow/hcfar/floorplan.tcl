@@ -10,9 +10,9 @@ set det_height [microns [[$det getMaster] getHeight]]
 
 # Each trunk takes half of DET's current from two taps at a quarter and three quarters of its
 # length, and DET draws it evenly along the trunk, so the drop is I Rs L / (64 W). The top's
-# share of the drop then sets the width W.
+# share of the drop then sets the metal width W, and the trunk is that and its slit.
 set current [expr {$det_power / 1000.0 / $supply_volts}]
-set trunk_width [expr {ceil($current * $top_metal_sheet * $det_height / (64 * $top_ir_share * $supply_volts))}]
+set trunk_width [expr {ceil($current * $top_metal_sheet * $det_height / (64 * $top_ir_share * $supply_volts)) + $trunk_slit}]
 set side [expr {$edge_margin + 2 * $trunk_width + $trunk_gap + $det_gap}]
 puts [format "floorplan: %.0f mA, trunks %.0f um wide, %.0f um reserved on each side" \
   [expr {1000 * $current}] $trunk_width $side]

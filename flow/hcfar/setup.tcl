@@ -41,7 +41,7 @@ set trunk_slit 4.0
 # die's width on the south edge
 set supply_taps {
   VDD_DET {east 0.25 east 0.75 west 0.25 west 0.75}
-  VSS {east 0.375 east 0.625 west 0.375 west 0.625 south 0.3 south 0.7}
+  VSS {east 0.25 east 0.75 west 0.25 west 0.75 south 0.3 south 0.7}
   VDD_AO {south 0.2 south 0.4 south 0.6 south 0.8}
 }
 set tap_size 28.0
