@@ -64,7 +64,7 @@ set tile_heights [lmap pin_channel $pin_channels {expr {3 * $macro_height + $pin
 set block_height [expr {[tcl::mathop::+ {*}$tile_heights] + $tile_band}]
 set block_width [expr {2 * $macro_width + 2 * $channel + $tile_gap}]
 set small_height [microns [[[lindex $parent_table 0] getMaster] getHeight]]
-set column_height [expr {$south_keep + $small_height + $labeler_band + 5 * $macro_height + 2 * $statistics_band \
+set column_height [expr {$column_base + $small_height + $labeler_band + 5 * $macro_height + 2 * $statistics_band \
   + $column_gap + $stack_gap}]
 set least_height [expr {max($block_height + $south_height, $column_height)}]
 if {$core_height < $least_height} {
@@ -115,7 +115,7 @@ for {set tile 0} {$tile < 4} {incr tile} {
 # East column, bottom up: the parent table and the label store facing across the labeler band, then
 # the statistics in two pairs, each facing across its own band, back to back
 set column_x [expr {$core_right - $macro_width}]
-set y [expr {$core_bottom + $south_keep}]
+set y [expr {$core_bottom + $column_base}]
 put_macro [lindex $parent_table 0] [expr {$core_right - [microns [[[lindex $parent_table 0] getMaster] getWidth]]}] $y MX
 set y [expr {$y + $small_height + $labeler_band}]
 put_macro [lindex $label_store 0] [expr {$core_right - [microns [[[lindex $label_store 0] getMaster] getWidth]]}] $y R0

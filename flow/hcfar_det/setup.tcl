@@ -22,6 +22,9 @@ set stack_gap 7.56
 set macro_halo 10.0
 set channel_density 0.3
 set south_keep 100.0
+# The east column stands clear of the object pins below it by this much, so that the record
+# registers and their wires reach the pins without going round the column's macros
+set column_base 260.0
 
 # The chip's aspect, and what the top adds around DET: two supply trunks a side with their
 # spacing across, the always-on strip and the top margin in height
