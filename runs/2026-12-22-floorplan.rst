@@ -123,6 +123,13 @@ Trials
      - 2.040
      - 348
      - -0.570
+   * - fpC
+     - fpB8 with the east column 260 um above the core's edge
+     - +0.476
+     - -0.173
+     - 1.899
+     - 208
+     - -0.709
 
 The old floorplan, for comparison, placed at +0.372 ns, came out of the tree
 at -0.029 ns with 1.742 ns of insertion, and left 29 overflow markers at
@@ -179,6 +186,24 @@ opening that band on its east side too (fpB10) moved the congestion rather
 than removing it. Both went back out. fpB8's floorplan goes on with the
 global-route stage allowed down to -0.45 ns, since on fpB7's, with the same
 paths, the router's extraction gave +0.021 ns and the ECO +0.077 ns.
+
+*The object pins lie under the east column.* fpB8's floorplan, routed and
+through the ECO (fpB11), left five drivers over their 0.30 pF limit in the
+statistics bands (sign-off reads up to 0.38 pF with its 1.12 times the wire
+capacitance), put ``det_rst_n``'s reset synchronizer straight on its port, and
+missed the object-record output budget in sign-off by 0.104 ns on two ports
+(``m_obj_tdata[15]``: register at y = 1,036 um, its wire to the port's buffer
+routed round the parent table and the label store). The ECO now repairs without
+size-1 buffers and puts a buffer between any input port and its loads, and the
+column stands 260 um above the core's edge (fpC) so that the record wires reach
+their pins below it. fpC's ECO ends at +0.090 ns setup and +0.059 ns hold on the
+flow's extraction, with no capacitance violation, and sign-off's electrical
+check passes on it; sign-off still reads four record outputs short, by at most
+0.058 ns, and they stand in ``signoff/pending``. Two further ECO measures were
+tried on these paths and dropped: a repeater halfway along each long record
+wire (the wires then ran round the macros twice, -0.296 ns on the flow's
+extraction) and one size up for the registers and port buffers of every output
+path within 0.2 ns (129 cells, -0.695 ns).
 
 Congestion of the line-buffer reads
 -----------------------------------

@@ -24,6 +24,156 @@ count is the router's. Area is the core.
      - area (mm²)
      - record
    * - hcfar_det
+     - b1f0686
+     - global route, fpR, four tiles side by side, 1.6:1
+     - -0.61
+     - -10.3
+     - +0.03
+     - 2,158
+     -
+     - 7.47
+     - 2026-12-22-floorplan
+   * - hcfar_det
+     - b1f0686
+     - global route, fpA, tiles in west and east columns
+     - -4.64
+     - -360
+     - -0.35
+     - 13,908
+     -
+     - 7.23
+     - 2026-12-22-floorplan
+   * - hcfar_det
+     - b1f0686
+     - global route, fpB, tiles two by two mirrored
+     - -0.87
+     - -53.2
+     - 0.00
+     - 3,493
+     -
+     - 7.23
+     - 2026-12-22-floorplan
+   * - hcfar_det
+     - b1f0686
+     - global route, fpB2, tiles two by two, east column
+     - -0.85
+     - -43.1
+     - -0.06
+     - 1,966
+     -
+     - 7.23
+     - 2026-12-22-floorplan
+   * - hcfar_det
+     - b1f0686
+     - global route, fpB3, fpB2 mirrored, channels at 50%
+     - -3.04
+     - -371
+     - -0.49
+     - 14,592
+     -
+     - 7.23
+     - 2026-12-22-floorplan
+   * - hcfar_det
+     - b1f0686
+     - global route, fpB4, fpB2 mirrored
+     - -1.84
+     - -73.4
+     - -0.20
+     - 883
+     -
+     - 7.23
+     - 2026-12-22-floorplan
+   * - hcfar_det
+     - b1f0686
+     - global route, fpB5, fpB2 with the clock pin in the middle
+     - -1.18
+     - -40.3
+     - -0.06
+     - 1,433
+     -
+     - 7.23
+     - 2026-12-22-floorplan
+   * - hcfar_det
+     - b1f0686
+     - global route, fpB6, fpB5 with channels at 30%
+     - -3.45
+     - -357
+     - -0.33
+     - 16,597
+     -
+     - 7.23
+     - 2026-12-22-floorplan
+   * - hcfar_det
+     - b1f0686
+     - global route, fpB7, fpB5 with a 150 um southern pin channel
+     - -0.97
+     - -32.4
+     - -0.08
+     - 212
+     -
+     - 7.23
+     - 2026-12-22-floorplan
+   * - hcfar_det
+     - b1f0686
+     - global route, fpB8, fpB7 with the grid mends out whole
+     - -1.15
+     - -31.5
+     - +0.02
+     - 204
+     -
+     - 7.23
+     - 2026-12-22-floorplan
+   * - hcfar_det
+     - b1f0686
+     - global route, fpB9, fpB8 with port registers in a south band
+     - -0.81
+     - -8.6
+     - +0.02
+     - 445
+     -
+     - 7.23
+     - 2026-12-22-floorplan
+   * - hcfar_det
+     - b1f0686
+     - global route, fpB10, fpB9 with the column 60 um in
+     - -0.57
+     - -23.9
+     - -0.31
+     - 348
+     -
+     - 7.23
+     - 2026-12-22-floorplan
+   * - hcfar_det
+     - b1f0686
+     - after the ECO, fpB8's floorplan (fpB11)
+     - +0.016
+     - 0
+     - +0.069
+     - 204
+     - 0
+     - 7.23
+     - 2026-12-22-floorplan
+   * - hcfar_det
+     - b1f0686
+     - global route, fpC, fpB8 with the column 260 um up
+     - -0.71
+     - -22.6
+     - +0.02
+     - 208
+     -
+     - 7.23
+     - 2026-12-22-floorplan
+   * - hcfar_det
+     - b1f0686
+     - after the ECO, fpC (the released floorplan)
+     - +0.090
+     - 0
+     - +0.059
+     - 208
+     - 0
+     - 7.23
+     - 2026-12-22-floorplan
+   * - hcfar_det
      - 6441009
      - clock tree
      - +0.08
