@@ -199,16 +199,20 @@ here. Currents are at 211 mW (176 mA, half a side), and a TopMetal1 trunk of
        (0.63%). At the workload run's 192 mW that is still 0.57% or more,
        about twice the top's 0.3% limit.
      - high
-     - open
-     - open
+     - The VSS taps on the east and west edges now stand at the quarter points,
+       like VDD_DET's, and the trunk's width counts metal only (40 um with its
+       slit). Sign-off's ir check of the top then reads 0.19% on VSS.
+     - sign-off ir of hcfar; runs/2026-12-22-release.rst
    * - F2
      - The same formula counts the 4 um slit as metal, so the 36 um VDD_DET
        trunk has 32 um. Four pin rows at 70 to 490 um from each tap, 5.5 mA
        each, drop 4.0 mV (0.34%), and the flow's estimate reads 3.99 mV. At
        192 mW that is 3.7 mV (0.31%) against the top's 0.3%.
      - medium
-     - open
-     - open
+     - The slit comes on top of the metal width that the formula gives: 40 um
+       trunks, 36 um of metal. The flow's estimate of the top reads 0.30% on
+       VDD_DET at 211 mW.
+     - flow estimate of the routed top; runs/2026-12-22-release.rst
    * - F3
      - The static drop table of the Power grid section and its 54 and 56 pin
        shapes belong to the second-pass layout, whose DET pins ran along its
@@ -219,8 +223,11 @@ here. Currents are at 211 mW (176 mA, half a side), and a TopMetal1 trunk of
        0.63%), or 1.48% and 1.43% at 1.25 times, where the section states at
        most 0.49%. Both stay within 2%, but the table hides F1 and F2.
      - low
-     - open
-     - open
+     - The Power grid section now gives both levels' sign-off figures on the
+       released layout, and the block's figure per rail adds DET's to the top's
+       trunk estimate, since the top's sign-off draws none of DET's current
+       along its VDD_DET trunk.
+     - doc/specification.rst, Power grid; runs/2026-12-22-release.rst
    * - F4
      - The upper statistics pair's read words reach the accumulators in the
        lower pair's band across both lower macros. The column's bands open
@@ -232,8 +239,10 @@ here. Currents are at 211 mW (176 mA, half a side), and a TopMetal1 trunk of
        of statistics macro 0's read register down to y = 1,206 um at 0.34 pF.
        The second-pass layout had none, and ``signoff/pending`` lists none.
      - medium
-     - open
-     - open
+     - The ECO repairs without size-1 buffers, so its buffers in the statistics
+       bands are no longer over their limit on the extracted wires; sign-off's
+       electrical check passes.
+     - sign-off electrical of hcfar_det
    * - F5
      - Five macros reach past the core's east edge (x = 3,271.68 um): the
        label store by 0.42 um and the four statistics macros by 0.10 um. The
@@ -241,7 +250,9 @@ here. Currents are at 211 mW (176 mA, half a side), and a TopMetal1 trunk of
        reports 53.7% utilization for a placement at 63.1%, and a placement of
        up to about 81% would pass its 72% rule.
      - low
-     - open
+     - none yet: the macros stand where snapping the column to the core's edge
+       puts them, inside the die, and the rule script's utilization figure
+       counts only cells wholly inside the core. Left as found.
      - open
    * - F6
      - The Floorplan section places voxel_in under the voxel pins and det_ctrl
@@ -253,5 +264,8 @@ here. Currents are at 211 mW (176 mA, half a side), and a TopMetal1 trunk of
        by 0.03 ns at the slow corner with four hold delay cells (2.6 ns) in
        series.
      - low
-     - open
-     - open
+     - none: the placer finds the logic from the connectivity, and the stream
+       ports meet their budgets. The four object-record outputs that do not are
+       listed in signoff/pending; the east column now stands 260 um above the
+       edge for their wires.
+     - signoff/pending; runs/2026-12-22-floorplan.rst
