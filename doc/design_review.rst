@@ -224,9 +224,9 @@ here. Currents are at 211 mW (176 mA, half a side), and a TopMetal1 trunk of
        most 0.49%. Both stay within 2%, but the table hides F1 and F2.
      - low
      - The Power grid section now gives both levels' sign-off figures on the
-       released layout, and the block's figure per rail adds DET's to the top's
-       trunk estimate, since the top's sign-off draws none of DET's current
-       along its VDD_DET trunk.
+       released layout, and the block's figure per rail adds to DET's the
+       larger of the top's sign-off figure and the flow's estimate of the
+       trunks.
      - doc/specification.rst, Power grid; runs/2026-12-22-release.rst
    * - F4
      - The upper statistics pair's read words reach the accumulators in the

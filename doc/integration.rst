@@ -16,9 +16,10 @@ The package that ``make handoff`` writes (GDS, LEF, Liberty for each corner,
 netlists, SPEF, SDC, UPF and the pin list) is described in
 ``runs/2026-12-22-handoff.rst``.
 
-Figures marked *6b3a695* come from the layout at that commit. The floorplan is
-being redone for a die of at most 8.35 mm², so the die size, the tap positions
-and the tap currents below will change with it.
+The die, the tap positions and the static drop come from release 1.0 (commit
+7ec2f7e, ``runs/2026-12-22-release.rst``). Figures marked *6b3a695* come from
+the layout at that earlier commit, whose taps stood elsewhere; they are kept as
+estimates of the shares between taps and were not measured on the release.
 
 Supplies and taps
 =================
@@ -50,56 +51,49 @@ and DET_OFF) and the clamps. The kit has no isolation cells, so the UPF names
 the existing AND gates of the clamp, and no tool may insert cells of its own
 for that strategy.
 
-.. list-table:: supply taps on TopMetal1 (6b3a695, to be updated), die 3,864.96 x 2,581.74 um
+.. list-table:: supply taps on TopMetal1, release 1.0, die 3,491.04 x 2,320.92 um
    :header-rows: 1
-   :widths: 12 9 27 13 17 22
+   :widths: 12 9 35 14 30
 
    * - net
      - edge
      - centre (x, y) um
      - size um
-     - current, workload
-     - current, BIST (estimate)
+     - current, workload (6b3a695 shares, estimate)
    * - VDD_DET
      - west
-     - (76.00, 668.22), (76.00, 1,928.22)
+     - (76.00, 668.22), (76.00, 1,788.22)
      - 40 x 28
-     - 42.3 mA each
-     - 56 mA each
+     - about 42 mA each
    * - VDD_DET
      - east
-     - (3,788.96, 668.22), (3,788.96, 1,928.22)
+     - (3,415.04, 668.22), (3,415.04, 1,788.22)
      - 40 x 28
-     - 37.7 mA each
-     - 50 mA each
+     - about 38 mA each
    * - VDD_AO
      - south
-     - (772.99, 13.69), (1,545.98, 13.69), (2,318.97, 13.69), (3,091.96, 13.69)
+     - (698.20, 13.69), (1,396.41, 13.69), (2,094.62, 13.69), (2,792.83, 13.69)
      - 28 x 27.37
-     - 0.55, 0.09, 0.01 and under 0.01 mA, west to east
-     - less than the workload
+     - under 1 mA in all, most of it through the west-most tap
    * - VSS
      - west
-     - (30.00, 1,018.22), (30.00, 1,578.22)
+     - (30.00, 598.22), (30.00, 1,718.22)
      - 40 x 28
-     - 15.7 mA each
-     - 21 mA each
+     - about 16 mA each
    * - VSS
      - east
-     - (3,834.96, 1,018.22), (3,834.96, 1,578.22)
+     - (3,461.04, 598.22), (3,461.04, 1,718.22)
      - 40 x 28
-     - 15.3 mA each
-     - 20 mA each
+     - about 15 mA each
    * - VSS
      - south
-     - (1,201.56, 31.28), (2,662.88, 31.28)
+     - (1,089.40, 31.27), (2,401.12, 31.27)
      - 28 x 62.55
-     - 49.8 and 49.2 mA
-     - 66 and 65 mA
+     - about 50 mA each
 
-The block's power on the workload run is 192.2 mW on VDD_DET and 0.75 mW on
-VDD_AO at the typical corner (sign-off's power check on the final netlists,
-``runs/2026-12-21-second-pass.rst``). At 1.2 V that is 160.2 mA and 0.63 mA.
+The block's power on the workload run is 195.6 mW on VDD_DET at the typical
+corner (sign-off's power check on the released netlists), 163 mA at 1.2 V; at
+6b3a695 VDD_AO drew 0.75 mW (0.63 mA).
 Averaged over each bench run, no other run draws more on either rail
 (``make power``, ``runs/2026-12-22-run-power.rst``). Memory BIST draws more
 while it runs, since it accesses all 18 macros in every cycle: about 1.47
@@ -115,28 +109,33 @@ current, since they meet DET's own VSS pins on its south edge directly.
 VDD_AO's current flows almost all through the west-most tap, next to the
 register file at the strip's west end.
 
-.. list-table:: static drop, percent of 1.2 V, sign-off's ir check (6b3a695)
+.. list-table:: static drop, percent of 1.2 V, release 1.0
    :header-rows: 1
 
    * - level
      - VDD_DET
      - VSS
      - VDD_AO
-   * - DET at workload power
-     - 0.19
-     - 0.16
+   * - DET at workload power, sign-off, fed at its pin ends
+     - 0.84
+     - 0.70
      -
-   * - top, with DET's current
-     - 0.08
-     - 0.23
-     - 0.10
+   * - top trunks, the flow's estimate at 211 mW
+     - 0.30
+     - 0.62
+     - 0.30
    * - both at 1.25 times workload power
-     - 0.34
-     - 0.49
-     - 0.13
+     - 1.39
+     - 1.59
+     - under 0.4
 
-The requirement is 2% a rail at 1.25 times the workload's power. At 1.25
-times BIST's power the same drops scale to 0.45% on VDD_DET and 0.65% on VSS.
+Sign-off's own ir check of the top reads 0.09% on VDD_DET and VDD_AO and
+0.19% on VSS; the flow's estimate, which draws DET's current at its pin ends,
+reads more, so the top's share above is the flow's. The requirement is 2% a rail at 1.25 times the workload's
+power. At 1.25 times BIST's power (about 1.47 times the workload's on VDD_DET)
+the block's drops would scale to about 2.0% on VDD_DET and 2.3% on VSS, over
+the 2% that the requirement sets for the workload, so a chip that runs BIST
+must allow for that drop or budget its own share accordingly.
 The drop from the chip's bumps or pads to the taps comes on top of the block's
 own, so the chip's grid has the rest of the 2% to itself (at least 1.35% on
 VSS with BIST running). The taps must be fed on TopMetal1 or from TopMetal2
@@ -452,8 +451,11 @@ Open items
 ==========
 
 What the block does not yet meet is listed, with its figure, in
-``signoff/pending``. At the time of writing that is DET's two south VSS pins,
-40 um wide on TopMetal1 where the kit's extra DRC rules ask for a slit above
-30 um, and the line-buffer tiles' read words, which use wider channels than
-planned. The kit's extra DRC rules have not been run inside DET. The
-floorplan change will move every figure marked 6b3a695 above.
+``signoff/pending``. At release 1.0 that is four object-record outputs, which
+miss DET's output budget by up to 0.058 ns in sign-off and the chip's 3.9 ns by
+about as much in flat timing, and ``scan_out[14]``, 0.0013 ns short in func
+mode. The hand-off abstract holds a fifth VDD_AO pin shape, a sliver inside the
+west-most VDD_AO tap's pad, which the integrator can ignore or take as part of
+that tap. The kit's extra DRC rules inside DET had not finished on the released
+layout (the rule groups that ended found nothing), and neither level's density
+was checked: metal fill is the chip's.

@@ -817,7 +817,7 @@ at every DET pin row and tap, the bridges are 24 um high, the tap pads and
 DET's south VSS pins 28 um wide. A trunk tap stands midway between two of DET's pin rows of its
 net. DET's two south VSS pins are 28 um wide.
 
-.. list-table:: static drop at the workload's power, sign-off's ir check
+.. list-table:: static drop at the workload's power (195.6 mW), release run
    :header-rows: 1
 
    * - level
@@ -825,22 +825,32 @@ net. DET's two south VSS pins are 28 um wide.
      - VSS
      - VDD_AO
      - limit
-   * - DET (192 mW)
-     - 0.19%
-     - 0.16%
+   * - DET, sign-off's ir check, fed at its pin ends
+     - 0.84%
+     - 0.70%
      -
      - 1.3%
-   * - top, with DET's current
-     - 0.08%
-     - 0.23%
-     - 0.10%
+   * - top, sign-off's ir check
+     - 0.09%
+     - 0.19%
+     - 0.09%
+     - 0.3%
+   * - top trunks, the flow's estimate at 211 mW
+     - 0.30%
+     - 0.62%
+     - 0.30%
      - 0.3%
 
-At 1.25 times that power static drop scales with the current, so DET gives
-0.24% and 0.20% and the top 0.10%, 0.29% and 0.13%, together at most 0.49%
-against the requirement's 2%. The flow's own estimate reads more for DET
-(1.05% and 0.68% at 211 mW): it feeds DET at 36 and 38 points along its
-edges, while sign-off feeds it over the whole of its 54 and 56 pin shapes.
+Sign-off's ir check at the top reads VDD_DET at one point of DET, while the
+flow's own estimate draws DET's current at its pin ends along both edges and
+reads more on every net, so the block's figure per rail adds the larger of the
+two top figures to DET's. At
+1.25 times the workload's power static drop scales with the current: VDD_DET
+(0.84% + 0.28%) x 1.25 = 1.39%, VSS at most (0.70% + 0.57%) x 1.25 = 1.59%,
+and VDD_AO under 0.4%, each against the requirement's 2%. Averaged over each
+bench run the workload draws the most on both rails
+(``runs/2026-12-22-run-power.rst``); memory BIST draws about 1.47 times as
+much while it runs, which is noted in the integration notes.
 
 Timing budgets
 ==============
