@@ -457,5 +457,5 @@ about as much in flat timing, and ``scan_out[14]``, 0.0013 ns short in func
 mode. The hand-off abstract holds a fifth VDD_AO pin shape, a sliver inside the
 west-most VDD_AO tap's pad, which the integrator can ignore or take as part of
 that tap. The kit's extra DRC rules inside DET had not finished on the released
-layout (the rule groups that ended found nothing), and neither level's density
+layout (four of six rule groups ended with no marker), and neither level's density
 was checked: metal fill is the chip's.

@@ -131,8 +131,9 @@ Not run or not finished
 -----------------------
 
 The kit's extra DRC rules inside DET ran on the released DET's GDS from
-02:54 (``signoff run signoff/hcfar_det_extra.toml --only drc``); when the
-release was cut, three of its six rule groups had ended with no marker and
-three were still running. ``make power`` was not rerun on the released
+02:54 (``signoff run signoff/hcfar_det_extra.toml --only drc``); by 04:52 four
+of its six rule groups had ended with no marker, among them the metal-slit
+rules that had found DET's 40 um pins before, and groups 0 and 3 were still
+running. ``make power`` was not rerun on the released
 netlists; its ranking of the bench runs is from the layout at 6b3a695
 (``runs/2026-12-22-run-power.rst``). Density was not checked at either level.
