@@ -17,6 +17,9 @@ set eco_hold_target 0.04
 set eco_setup_target 0.08
 set eco_cap_margin 12
 set eco_slew_margin 5
+if {![info exists eco_port_margin]} {
+  set eco_port_margin 0.0
+}
 
 read_libraries
 read_db $build/route.odb
@@ -60,7 +63,42 @@ global_route -start_incremental
 # extracted wires, so it takes size 2 and up
 set_dont_use [get_lib_cells sg13g2_buf_1]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin $eco_setup_target -skip_cell_moves
+
+# Output ports are held to their budget less the level's eco_port_margin while setup is repaired.
+# A port path counts the whole clock insertion, which sign-off's 1.12 times capacitance and Liberty
+# lengthen along with the data wires: in release 1.0 DET's object-record outputs read +0.090 ns
+# here and -0.058 ns at sign-off (insertion 2.049 against 2.157 ns, data 0.969 against 1.008 ns).
+# Inside the level the insertion cancels, so register paths keep the common target. Each port's
+# own budget is restored before the figures.
+set held_ports {}
+if {$eco_port_margin > 0} {
+  foreach port [all_outputs] {
+    set end [find_timing_paths -to $port -path_delay max -scene slow]
+    if {$end eq "" || ![$end is_output_delay]} {
+      continue
+    }
+    set budget [expr {[$end margin] * 1e9}]
+    set clock [get_property [$end target_clk] name]
+    set_output_delay -clock $clock -max -add_delay [expr {$budget + $eco_port_margin}] $port
+    lappend held_ports [list $port $clock $budget]
+  }
+  puts "eco: [llength $held_ports] output ports held to their budget less $eco_port_margin ns"
+}
+# The RTL's port buffers, dont_touch since placement (flow/place.tcl), may be sized up or joined by
+# a buffer here, where no cell moves, none is sized down and no buffer is taken out: release 1.0's
+# top could not mend scan_out[14] while its port buffer was held
+set rtl_port_buffers [get_cells -quiet *u_buf]
+if {[llength $rtl_port_buffers] > 0} {
+  unset_dont_touch $rtl_port_buffers
+}
+repair_timing -setup -setup_margin $eco_setup_target -skip_cell_moves -skip_buffer_removal -skip_size_down
+if {[llength $rtl_port_buffers] > 0} {
+  set_dont_touch $rtl_port_buffers
+}
+foreach held $held_ports {
+  lassign $held port clock budget
+  set_output_delay -clock $clock -max $budget $port
+}
 repair_timing -hold -hold_margin $eco_hold_target -hold_missed_only -skip_cell_moves
 
 # Every input port drives one buffer (or delay buffer) alone, as sign-off wants: the repair after

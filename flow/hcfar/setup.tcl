@@ -64,6 +64,10 @@ set port_buffers 0
 # Routing joins a guard diode to the scan enable's net at each of DET's scan_en pins, so the tree
 # leaves room for one on every net
 set enable_fanout 7
+# ECO: output ports are repaired to their budget less this (ns); sign-off read scan_out[14] short
+# by 0.0013 ns in release 1.0 where the flow's ECO had read it within its 0.08 ns target
+# (flow/eco.tcl)
+set eco_port_margin 0.10
 
 # Clock tree: pclk's registers in the strip, and aclk to DET's pin, whose model gives the latency
 # inside DET that the tree allows for

@@ -69,6 +69,9 @@ set scan_no_chain_end {*.u_stage1}
 # Placement
 set place_density 0.70
 set port_buffers 1
+# ECO: output ports are repaired to their budget less this (ns); sign-off read the object-record
+# outputs 0.148 ns later than the flow in release 1.0 (flow/eco.tcl)
+set eco_port_margin 0.15
 
 # Power estimate for the IR check, mW at the typical corner
 set workload_power 211.0
