@@ -253,6 +253,21 @@ dict for {net taps} $supply_taps {
 
 pdngen
 
+# A TopMetal1 strap that reaches the die's edge gives its net a pin of the net's own name there
+# (in release 1.0, a 28 x 1.6 um sliver inside the west-most VDD_AO tap's pad, a fifth VDD_AO pin
+# that the pin order does not hold): the taps alone are the top's supply pins
+set block [ord::get_db_block]
+set tap_names [lmap {net name pad} $tap_pins {set name}]
+foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND} && [$term getName] ni $tap_names} {
+    puts "grid: supply pin [$term getName] of the grid removed ([llength [$term getBPins]] shapes)"
+    foreach bpin [$term getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    odb::dbBTerm_destroy $term
+  }
+}
+
 # The taps become the top's supply pins once the grid stands
 foreach {net name pad} $tap_pins {
   supply_pin $net $name $top_metal {*}$pad
