@@ -10,6 +10,18 @@ read_constraints
 set_layers
 estimate_parasitics -placement
 
+# Clock feed cells that the RTL places (dont_touch since placement) take the size that the level
+# gives them, before the tree is built round them
+if {[info exists clock_feed_sizes]} {
+  foreach {name master} $clock_feed_sizes {
+    set cell [get_cells $name]
+    unset_dont_touch $cell
+    replace_cell $cell $master
+    set_dont_touch $cell
+    puts "clock tree: $name sized to $master"
+  }
+}
+
 # The SRAMs' clock pins come off the clock net, so that the tree is balanced over the registers
 # alone. They are hung back on an earlier tap after it.
 set block [ord::get_db_block]

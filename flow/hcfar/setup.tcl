@@ -65,8 +65,8 @@ set port_buffers 0
 # leaves room for one on every net
 set enable_fanout 7
 # ECO: output ports are repaired to their budget less this (ns); sign-off read scan_out[14] short
-# by 0.0013 ns in release 1.0 where the flow's ECO had read it within its 0.08 ns target
-# (flow/eco.tcl)
+# by 0.0013 ns in release 1.0, where the flow read +0.017 ns and its ECO could not size the held
+# port buffer (flow/eco.tcl)
 set eco_port_margin 0.10
 
 # Clock tree: pclk's registers in the strip, and aclk to DET's pin, whose model gives the latency
@@ -79,6 +79,11 @@ set cts_max_skew 0.12
 set cts_max_slew 0.25
 set cts_cluster_diameter 80.0
 set early_macros {}
+# DET's clock feed: the RTL's wrapper gives a size-4 buffer, which took 0.26 ns to drive DET's aclk
+# pin and its size-16 root at the slow corner. Every DET output counts that insertion against the
+# top's budgets, and scan_out[14] missed its func-mode budget by 0.006 ns in flat timing; at size
+# 16 the flow read that path 0.19 ns earlier, and DET's inputs kept at least 0.59 ns of setup.
+set clock_feed_sizes {u_aclk_buf.u_buf sg13g2_buf_16}
 
 # Repair after the tree
 # The strip may hold only port buffers, registers, the sequencer and clamps, so hold repair
