@@ -174,6 +174,36 @@ count is the router's. Area is the core.
      - 7.23
      - 2026-12-22-floorplan
    * - hcfar_det
+     - b1f0686
+     - after the ECO with the port margin (412a5cb)
+     - +0.060
+     - 0
+     - +0.059
+     - 208
+     - 0
+     - 7.23
+     - 2026-12-22-port-paths
+   * - hcfar_det
+     - b1f0686
+     - after the ECO, every chain north to south (dropped)
+     - -0.123
+     - -3.03
+     - +0.070
+     - 213
+     - 0
+     - 7.23
+     - 2026-12-22-port-paths
+   * - hcfar
+     - b1f0686
+     - after the ECO, DET's clock feed at size 16 (49ff5a8)
+     - +0.198
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 7.58
+     - 2026-12-22-port-paths
+   * - hcfar_det
      - 6441009
      - clock tree
      - +0.08
