@@ -927,6 +927,16 @@ delay cells in the strip (record ``runs/2026-12-21-top-route.rst``); the record
 
 Scan costs about 0.18 ns a path at the slow corner.
 
+Port paths carry the whole clock insertion, which sign-off's wire capacitance
+(1.12 times nominal at the slow corner) and Liberty lengthen along with the
+data wires, while inside a level the insertion cancels. The ECO therefore
+repairs every output port to its budget less a margin, 0.15 ns in DET and
+0.10 ns at the top, where register paths keep the common 0.08 ns target. The
+strip's share of the budgets includes the clock feed from the ``aclk`` port to
+DET's pin: the buffer there (the wrapper's cell) is sized 16 by the top's
+clock tree stage, since at size 4 it took 0.26 ns at the slow corner to drive
+DET's pin and root. Record ``runs/2026-12-22-port-paths.rst``.
+
 RTL freeze
 ==========
 

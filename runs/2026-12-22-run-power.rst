@@ -229,3 +229,73 @@ about 380 nets of the labeler, the object output and the range output stay
 unknown for more than half of it. Each figure is an average over its
 run, so a burst shorter than a run is averaged with the rest of it. The
 layout tool's power was not checked against a third tool.
+
+Rerun on the layout of release 1.1
+==================================
+
+``make power`` ran again on the ECO databases of commit 49ff5a8, whose
+databases are the same as those of the release commit e944654 (DET's ECO
+database is byte for byte the one that the release build made, and so is the
+top's), two runs at a time with three threads each, from 07:08 to 09:09. All
+12 runs were measured this time, ``areset`` included:
+
+.. list-table:: power by supply, typical corner, average over each run (49ff5a8)
+   :header-rows: 1
+
+   * - run
+     - aclk cycles
+     - VDD_DET mW
+     - VDD_AO mW
+   * - workload
+     - 31,897
+     - 158.94
+     - 0.581
+   * - cfar
+     - 90,061
+     - 105.50
+     - 0.478
+   * - clutter
+     - 95,512
+     - 104.30
+     - 0.495
+   * - labeler
+     - 185,474
+     - 99.80
+     - 0.421
+   * - overflow
+     - 27,045
+     - 86.74
+     - 0.429
+   * - backpressure
+     - 160,508
+     - 121.26
+     - 0.533
+   * - frame
+     - 79,134
+     - 94.22
+     - 0.444
+   * - bist
+     - 34,130
+     - 148.65
+     - 0.439
+   * - areset
+     - 155,786
+     - 117.00
+     - 0.499
+   * - preset
+     - 175,662
+     - 108.39
+     - 0.484
+   * - power
+     - 80,527
+     - 152.97
+     - 0.571
+   * - reconfig
+     - 112,294
+     - 128.12
+     - 0.491
+
+The workload run is the highest on both rails (``workload against the highest
+on VDD_DET: 1.000``, and on VDD_AO likewise), so the drop target at 1.25 times
+the workload stands on the highest run average. The BIST window above was not
+measured again.
