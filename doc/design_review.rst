@@ -265,7 +265,9 @@ here. Currents are at 211 mW (176 mA, half a side), and a TopMetal1 trunk of
        series.
      - low
      - none: the placer finds the logic from the connectivity, and the stream
-       ports meet their budgets. The four object-record outputs that do not are
-       listed in signoff/pending; the east column now stands 260 um above the
-       edge for their wires.
-     - signoff/pending; runs/2026-12-22-floorplan.rst
+       ports meet their budgets. The four object-record outputs that missed at
+       release 1.0 meet DET's budget at release 1.1, after the ECO repaired
+       output ports to their budget less a margin (worst object output
+       +0.020 ns); the east column stands 260 um above the edge for their
+       wires.
+     - runs/2026-12-22-port-paths.rst; runs/2026-12-22-release-1.1.rst

@@ -17,7 +17,9 @@ netlists, SPEF, SDC, UPF and the pin list) is described in
 ``runs/2026-12-22-handoff.rst``.
 
 The die, the tap positions and the static drop come from release 1.0 (commit
-7ec2f7e, ``runs/2026-12-22-release.rst``). Figures marked *6b3a695* come from
+7ec2f7e, ``runs/2026-12-22-release.rst``) and are the same in release 1.1
+(commit e944654, ``runs/2026-12-22-release-1.1.rst``), whose top grid only lost
+a sliver of VDD_AO at the die edge that was no tap. Figures marked *6b3a695* come from
 the layout at that earlier commit, whose taps stood elsewhere; they are kept as
 estimates of the shares between taps and were not measured on the release.
 
@@ -51,7 +53,7 @@ and DET_OFF) and the clamps. The kit has no isolation cells, so the UPF names
 the existing AND gates of the clamp, and no tool may insert cells of its own
 for that strategy.
 
-.. list-table:: supply taps on TopMetal1, release 1.0, die 3,491.04 x 2,320.92 um
+.. list-table:: supply taps on TopMetal1, releases 1.0 and 1.1, die 3,491.04 x 2,320.92 um
    :header-rows: 1
    :widths: 12 9 35 14 30
 
@@ -109,7 +111,7 @@ current, since they meet DET's own VSS pins on its south edge directly.
 VDD_AO's current flows almost all through the west-most tap, next to the
 register file at the strip's west end.
 
-.. list-table:: static drop, percent of 1.2 V, release 1.0
+.. list-table:: static drop, percent of 1.2 V, release 1.1 (unchanged from release 1.0)
    :header-rows: 1
 
    * - level
@@ -137,8 +139,8 @@ the block's drops would scale to about 2.0% on VDD_DET and 2.3% on VSS, over
 the 2% that the requirement sets for the workload, so a chip that runs BIST
 must allow for that drop or budget its own share accordingly.
 The drop from the chip's bumps or pads to the taps comes on top of the block's
-own, so the chip's grid has the rest of the 2% to itself (at least 1.35% on
-VSS with BIST running). The taps must be fed on TopMetal1 or from TopMetal2
+own, so the chip's grid has what is left of the 2% (0.61% on VDD_DET and 0.41%
+on VSS at 1.25 times the workload, nothing with BIST running at that factor). The taps must be fed on TopMetal1 or from TopMetal2
 above them.
 
 Power-up and power-down
@@ -450,12 +452,19 @@ What the chip adds
 Open items
 ==========
 
-What the block does not yet meet is listed, with its figure, in
-``signoff/pending``. At release 1.0 that is four object-record outputs, which
-miss DET's output budget by up to 0.058 ns in sign-off and the chip's 3.9 ns by
-about as much in flat timing, and ``scan_out[14]``, 0.0013 ns short in func
-mode. The hand-off abstract holds a fifth VDD_AO pin shape, a sliver inside the
-west-most VDD_AO tap's pad, which the integrator can ignore or take as part of
-that tap. The kit's extra DRC rules inside DET had not finished on the released
-layout (four of six rule groups ended with no marker), and neither level's density
-was checked: metal fill is the chip's.
+``signoff/pending`` is empty at release 1.1 (commit e944654): both levels
+end SIGNOFF PASS, flat timing passes in every mode at both corners, and the
+hand-off's 17 checks pass (``runs/2026-12-22-release-1.1.rst``). The kit's
+extra DRC rules inside DET passed on the released layout, all six rule groups
+without a marker. What remains for the chip:
+
+* Neither level's density was checked: metal fill and density are the
+  chip's.
+* The static drop at 1.25 times BIST's power exceeds the 2% that the
+  requirement sets at 1.25 times the workload's power (see Supplies above):
+  the chip's grid and supply must allow for it while BIST runs.
+* DET's own output budgets, its share of the chip's, are met with 0.01 to
+  0.02 ns to spare (worst ``scan_out[14]`` +0.0099 ns against DET's 4.1 ns
+  scan budget, ``m_obj_tdata[68]`` +0.020 ns against 4.5 ns). At the top,
+  against the chip's budgets of ``doc/interface.rst``, setup has +0.190 ns in
+  sign-off and the flat run's worst path +0.136 ns.
