@@ -512,7 +512,8 @@ except while the register file is in reset, when PREADY stays low.
      - ``IRQ_STATUS``
      - W1C
      - 0x0
-     - [0] STACK_DONE, [1] BIST_DONE, [2] DRAINED, [3] POWER, [4] FRAME_ERROR
+     - [0] STACK_DONE, [1] BIST_DONE, [2] DRAINED, [3] POWER, [4] FRAME_ERROR,
+       [5] OVERFLOW
    * - 0x038
      - ``IRQ_ENABLE``
      - RW
@@ -535,7 +536,14 @@ written to 1, and set by it when the sequencer closes the clamps. BIST_DONE
 stays set once a BIST run has ended, until the next start. IRQ_STATUS bits are
 set by the status word's events (STACK_DONE by ``ev_stack``, BIST_DONE by
 ``ev_bist``, DRAINED by ``ev_drain``, FRAME_ERROR by ``ev_stack`` with
-``frame_error``) and by the sequencer reaching ON or OFF (POWER).
+``frame_error``, OVERFLOW by ``ev_stack`` with an overflow field that is not
+zero) and by the sequencer reaching ON or OFF (POWER). OVERFLOW is set by the
+same word that sets STATUS.OVERFLOW, so the driver need not read STATUS after
+each STACK_DONE to learn that a stack lost objects. Bits 31 to 6 of
+IRQ_STATUS and IRQ_ENABLE read 0. ``irq`` is registered: it follows a change of
+IRQ_STATUS or IRQ_ENABLE one pclk cycle later, for every bit alike. IRQ_STATUS
+and IRQ_ENABLE are always-on registers, so their bits keep their values while
+DET is off.
 
 Access rules
 ------------

@@ -673,6 +673,18 @@ synchronized acknowledge, and the strip drops the acknowledge. A request that
 is low never changes a register, so a reset of DET or closed clamps cannot
 overwrite the last status.
 
+Interrupts
+----------
+
+IRQ_STATUS has six W1C bits, each set by one event (interface document,
+register map). Bit 5, OVERFLOW, came with release 1.3: it is set by a status
+word with ``ev_stack`` whose overflow field is not zero, the word that also
+sets STATUS.OVERFLOW. An event wins over a W1C clear of its bit in the same
+cycle. ``irq`` is a register, high in the cycle after any bit is set in both
+IRQ_STATUS and IRQ_ENABLE, and bit 5 takes exactly the latency of bits 0 to 4.
+Both registers are in the always-on strip and keep their bits while DET is
+off.
+
 Memory BIST
 ===========
 

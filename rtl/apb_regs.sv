@@ -66,7 +66,7 @@ module apb_regs
 
   localparam logic [31:0] ID_VALUE = 32'h4843_4641;
   localparam logic [2:0]  STATE_ON = 3'd4;
-  localparam int          IRQ_W = 5;
+  localparam int          IRQ_W = 6;
 
   // register state
   logic                   enable;
@@ -307,7 +307,8 @@ module apb_regs
   logic [IRQ_W-1:0] irq_set;
   logic [IRQ_W-1:0] irq_clear;
 
-  assign irq_set = {ev_stack && sts_data[5], power_event, ev_drain, ev_bist, ev_stack};
+  assign irq_set = {ev_stack && sts_data[61:44] != '0, ev_stack && sts_data[5], power_event, ev_drain,
+                    ev_bist, ev_stack};
   assign irq_clear = (write && word == IRQ_STATUS) ? pwdata[IRQ_W-1:0] : '0;
 
   always_ff @(posedge pclk or negedge prst_n) begin
