@@ -286,6 +286,55 @@ it only while the stream receivers are in reset too. A short ``aresetn`` pulse
 has the same effect as a long one, provided it meets the minimum pulse width
 of the kit's reset flops.
 
+Crosstalk on DET's reset tree
+-----------------------------
+
+Inside DET the reset leaves the reset mux in ``det_ctrl`` through a tree of
+351 buf_16 over four levels to 2,446 flops, grouped by place eight at a time
+(``runs/2026-12-22-scan-reset.rst``). Its upper nets are long because a few
+buffers serve the whole 3,279 by 2,230 um block: the widest level-three net
+spans 1,983 by 1,418 um with 4,647 um of wire, and the net beside the mux
+spans 1,739 by 646 um. The layout tool's crosstalk estimate flags 3 to 5 of the
+tree's nets at each stage of release 1.2's build, at 0.67 to 0.68 of the
+supply, the worst a level-one net of eight flops over 440 by 662 um
+(``runs/2026-12-23-reset-tree-read.rst``). The build that first made the tree
+had 1 to 4 nets at 0.63 to 0.65.
+
+Sign-off does not analyse crosstalk, so this is not judged by any check of
+the release. A glitch that far toward ground on an asynchronous reset net can
+clear the flops behind it in mid-stack, which is a functional fault and not
+a timing one. The chip team should run a noise analysis on these nets with
+the hand-off's SPEF if its tools can.
+
+.. list-table:: Cures tried on the tree (``runs/2026-12-22-scan-reset.rst``)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - trial
+     - result
+   * - buffers sized by load instead of buf_16
+     - 5 to 7 nets flagged at 0.69 to 0.71
+   * - two or four times the spacing, or twice the width, on every tree net
+     - estimate unchanged (0.65 and 0.63), and setup after the ECO
+       -0.142 ns with twice the spacing
+   * - groups wider than 1,500 um cut, the widest stepped toward the middle
+     - flag moved to other nets, tree 10 nets deep, setup after the ECO
+       -0.108 ns
+   * - every net wider than 1,000 um split behind two more buffers
+     - flag moved to a new net at 0.68, some branches 9 nets deep
+
+The tree's grouping follows the flops' places and not their netlist or chain
+order. A k-means grouping of the same flops is no narrower. The wide
+level-one nets come from the fixed count of eight in sparse parts of the
+block, and the top levels stay about two millimetres long whatever the
+grouping. A next all-layer revision would bound each flops' group to 400 um
+of half perimeter (39 more buffers, widest flops' net 399 um instead of
+1,180 um, nets over 1,000 um from 11 to 6), and draw the top levels as
+shielded trunks with repeaters along them. The gain on the estimate was not
+measured, because these trees were built by the script from release 1.2's places
+and never placed or routed.
+Release 1.3 is metal-only and keeps DET as it is.
+
 Clocks and port budgets
 =======================
 
