@@ -78,7 +78,7 @@ apart. They lie a median of 1,072 apart, and not one of the 306 groups holds
 eight flops in a row. Grouping eight in a row by netlist order would make the
 groups more than five times as wide::
 
-    Level 1 grouped in other ways (half perimeter of the sinks' box in um, total in mm; ...)
+    Level 1 grouped in other ways (half perimeter of the sinks' box in um, total in mm; spread is the rank distance between a group's first and last flop)
                             grouping groups  median   p90  widest  total  netlist spread 8 in a row  chain spread  chains
                             as built    306      74   170    1180   36.3            1072         0%            55       1
         flow's halving, final places    306      73   168    1464   36.4            1068         0%            96       1
