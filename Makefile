@@ -31,6 +31,11 @@ GDS_SAME_LAYERS := 235/4=189/4
 
 # Sources and constraints; the package is read first
 RTL_FILES ?= rtl/hcfar_pkg.sv $(filter-out rtl/hcfar_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# The top's register file. The base of the metal-only release is built with release 1.2's copy
+# in base/release-1.2 (mk/eco.mk).
+APB_REGS  ?= rtl/apb_regs.sv
+LEVEL_RTL := $(patsubst rtl/apb_regs.sv,$(if $(filter hcfar,$(LEVEL)),$(APB_REGS),rtl/apb_regs.sv),$(RTL_FILES))
 SDC_hcfar_det ?= sdc/hcfar_det.sdc
 SDC_hcfar     ?= sdc/hcfar.sdc
 SDC_HELPERS   ?= /opt/signoff
@@ -51,7 +56,8 @@ FLOW_BUILD ?= build/flow
 B := $(FLOW_BUILD)/$(LEVEL)
 
 # The top is built on DET's routed views: abstract, a timing model for each corner and its GDS
-DET_BUILD    := $(FLOW_BUILD)/hcfar_det
+DET_BUILD    ?= $(FLOW_BUILD)/hcfar_det
+DET_FLOW     := $(patsubst %/hcfar_det,%,$(DET_BUILD))
 DET_ABSTRACT := $(DET_BUILD)/hcfar_det.lef
 DET_LIBS     := $(DET_BUILD)/hcfar_det_slow.lib $(DET_BUILD)/hcfar_det_fast.lib $(DET_BUILD)/hcfar_det_typ.lib
 ifeq ($(LEVEL),hcfar)
@@ -92,13 +98,13 @@ corner_reports = for corner in slow fast typ; do \
 # Synthesis
 # Each stage hangs on a stamp of its inputs' content, which is rewritten only when that changes.
 $(B)/synth.sha: FORCE
-	@$(STAMP) $@ $(RTL_FILES) $(SDC_$(LEVEL)) tools/synth.tcl tools/tools.mk $(SYNTH_LIBS) \
+	@$(STAMP) $@ $(LEVEL_RTL) $(SDC_$(LEVEL)) tools/synth.tcl tools/tools.mk $(SYNTH_LIBS) \
 	  --text "$(LEVEL) $(BLACKBOX_$(LEVEL)) $(call tool_versions)"
 
 $(B)/synth.v: $(B)/synth.sha
 	@mkdir -p $(B)/logs $(B)/reports
 	@echo "synthesis of $(LEVEL), log in $(B)/logs/synth.log"
-	@$(call synthesize,$(LEVEL),$@.tmp,$(B)/reports,$(SYNTH_LIBS),$(TECH_LEF),$(RTL_FILES),$(SDC_$(LEVEL)),$(BLACKBOX_$(LEVEL)),$(SDC_HELPERS),$(B)/stages) \
+	@$(call synthesize,$(LEVEL),$@.tmp,$(B)/reports,$(SYNTH_LIBS),$(TECH_LEF),$(LEVEL_RTL),$(SDC_$(LEVEL)),$(BLACKBOX_$(LEVEL)),$(SDC_HELPERS),$(B)/stages) \
 	  > $(B)/logs/synth.log 2>&1 || { tail -20 $(B)/logs/synth.log; exit 1; }
 	@mv $@.tmp $@
 	@grep -E "^(cells|registers|area|worst slack)" $(B)/logs/synth.log
@@ -107,9 +113,9 @@ $(B)/synth.v: $(B)/synth.sha
 ifeq ($(LEVEL),hcfar)
 FLOORPLAN_INPUTS := $(DET_ABSTRACT) $(DET_LIBS)
 $(DET_ABSTRACT) $(DET_LIBS) &: FORCE
-	@$(MAKE) --no-print-directory views LEVEL=hcfar_det
+	@$(MAKE) --no-print-directory views LEVEL=hcfar_det FLOW_BUILD=$(DET_FLOW)
 $(DET_BUILD)/final.gds: FORCE
-	@$(MAKE) --no-print-directory gds LEVEL=hcfar_det
+	@$(MAKE) --no-print-directory gds LEVEL=hcfar_det FLOW_BUILD=$(DET_FLOW)
 endif
 
 $(B)/pins.tcl: FORCE
@@ -252,6 +258,11 @@ SRAM_MODELS := $(SRAMS:%=$(KIT)/sg13g2_sram/verilog/%.v) \
 GATE_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SRAM_MODELS)
 SCAN_CELLS  := sg13g2_sdfrbp
 
+# The top whose netlists the simulations and the hand-off read: the flow's own build, or the
+# metal-only release's patched top (TOP_BUILD=build/eco/hcfar, as make signoff and handoff set it)
+TOP_BUILD ?= $(FLOW_BUILD)/hcfar
+top_netlist = $(if $(filter synth,$(1)),synth,$(TOP_BUILD)/$(1).v)
+
 # No control output of hcfar is unknown after reset and power-up, on a stage's netlists (the final
 # ones after the ECO unless RESET_STAGE says otherwise)
 RESET_STAGE ?= eco
@@ -259,10 +270,10 @@ reset_build  = $(if $(filter synth,$(RESET_STAGE)),synth,netlist STAGE=$(RESET_S
 
 sim-reset:
 	@$(MAKE) --no-print-directory $(reset_build) LEVEL=hcfar_det
-	@$(MAKE) --no-print-directory $(reset_build) LEVEL=hcfar
+	@$(MAKE) --no-print-directory $(call top_netlist,$(RESET_STAGE)) LEVEL=hcfar
 	@mkdir -p $(SIM_DIR)
 	@echo "reset simulation of the $(RESET_STAGE) netlists, log in $(SIM_DIR)/reset_x.log"
-	@$(call simulate_netlist,reset_x_tb,tb/gates/reset_x_tb.sv $(FLOW_BUILD)/hcfar/$(RESET_STAGE).v $(FLOW_BUILD)/hcfar_det/$(RESET_STAGE).v,$(GATE_MODELS)) \
+	@$(call simulate_netlist,reset_x_tb,tb/gates/reset_x_tb.sv $(TOP_BUILD)/$(RESET_STAGE).v $(FLOW_BUILD)/hcfar_det/$(RESET_STAGE).v,$(GATE_MODELS)) \
 	  > $(SIM_DIR)/reset_x.log 2>&1; status=$$?; \
 	  [ $$status -eq 0 ] && grep "^reset-x PASS" $(SIM_DIR)/reset_x.log || { tail -20 $(SIM_DIR)/reset_x.log; exit 1; }
 
@@ -270,7 +281,7 @@ sim-reset:
 # otherwise): hcfar_det alone, or hcfar with all 17
 SCAN_STAGE              ?= eco
 SCAN_NETLISTS_hcfar_det := $(FLOW_BUILD)/hcfar_det/$(SCAN_STAGE).v
-SCAN_NETLISTS_hcfar     := $(FLOW_BUILD)/hcfar/$(SCAN_STAGE).v $(FLOW_BUILD)/hcfar_det/$(SCAN_STAGE).v
+SCAN_NETLISTS_hcfar     := $(TOP_BUILD)/$(SCAN_STAGE).v $(FLOW_BUILD)/hcfar_det/$(SCAN_STAGE).v
 SCAN_CHAINS_hcfar_det   := 16
 SCAN_CHAINS_hcfar       := 17
 SCAN_HARNESS_hcfar_det  := tb/gates/scan_harness_det.sv
@@ -278,7 +289,7 @@ SCAN_HARNESS_hcfar      := tb/gates/scan_harness_top.sv
 
 sim-scan:
 	@$(MAKE) --no-print-directory netlist STAGE=$(SCAN_STAGE) LEVEL=hcfar_det
-	@$(if $(filter hcfar,$(LEVEL)),$(MAKE) --no-print-directory netlist STAGE=$(SCAN_STAGE) LEVEL=hcfar)
+	@$(if $(filter hcfar,$(LEVEL)),$(MAKE) --no-print-directory $(TOP_BUILD)/$(SCAN_STAGE).v LEVEL=hcfar)
 	@mkdir -p $(SIM_DIR)
 	@echo "scan shift of $(LEVEL), log in $(SIM_DIR)/scan_$(LEVEL).log"
 	@flops=$$(cat $(SCAN_NETLISTS_$(LEVEL)) | grep -c "^ *$(SCAN_CELLS)"); \
@@ -294,14 +305,14 @@ sim-scan:
 POWEROFF_STAGE    ?= eco
 POWEROFF_NETLISTS ?=
 POWEROFF_DIR      := $(SIM_DIR)/poweroff
-poweroff_top       = $(or $(word 1,$(POWEROFF_NETLISTS)),$(FLOW_BUILD)/hcfar/$(POWEROFF_STAGE).v)
+poweroff_top       = $(or $(word 1,$(POWEROFF_NETLISTS)),$(TOP_BUILD)/$(POWEROFF_STAGE).v)
 poweroff_det       = $(or $(word 2,$(POWEROFF_NETLISTS)),$(FLOW_BUILD)/hcfar_det/$(POWEROFF_STAGE).v)
 poweroff_build     = $(if $(filter synth,$(POWEROFF_STAGE)),synth,netlist STAGE=$(POWEROFF_STAGE))
 
 poweroff-sim:
 ifeq ($(strip $(POWEROFF_NETLISTS)),)
 	@$(MAKE) --no-print-directory $(poweroff_build) LEVEL=hcfar_det
-	@$(MAKE) --no-print-directory $(poweroff_build) LEVEL=hcfar
+	@$(MAKE) --no-print-directory $(call top_netlist,$(POWEROFF_STAGE)) LEVEL=hcfar
 endif
 	@mkdir -p $(POWEROFF_DIR)
 	@$(PYTHON) scripts/poweroff_probes.py --top $(poweroff_top) --det $(poweroff_det) --out $(POWEROFF_DIR)/poweroff_probes.svh
@@ -517,4 +528,4 @@ doc-images:
 
 # Sign-off of both levels, hand-off views and the final-netlist BIST runs
 include mk/signoff.mk mk/handoff.mk mk/bist.mk mk/formal.mk
-include mk/power.mk
+include mk/power.mk mk/eco.mk

@@ -10,7 +10,7 @@ BIST_DIR      ?= $(SIM_DIR)/bist
 BIST_RUNS     ?= none tile statistics label_store parent_a parent_b \
                  coupling_tile coupling_label_store coupling_parent \
                  alias_tile alias_label_store alias_parent
-bist_top       = $(or $(word 1,$(BIST_NETLISTS)),$(FLOW_BUILD)/hcfar/$(BIST_STAGE).v)
+bist_top       = $(or $(word 1,$(BIST_NETLISTS)),$(TOP_BUILD)/$(BIST_STAGE).v)
 bist_det       = $(or $(word 2,$(BIST_NETLISTS)),$(FLOW_BUILD)/hcfar_det/$(BIST_STAGE).v)
 bist_build     = $(if $(filter synth,$(BIST_STAGE)),synth,netlist STAGE=$(BIST_STAGE))
 
@@ -19,7 +19,7 @@ bist_build     = $(if $(filter synth,$(BIST_STAGE)),synth,netlist STAGE=$(BIST_S
 sim-bist:
 ifeq ($(strip $(BIST_NETLISTS)),)
 	@$(MAKE) --no-print-directory $(bist_build) LEVEL=hcfar_det
-	@$(MAKE) --no-print-directory $(bist_build) LEVEL=hcfar
+	@$(MAKE) --no-print-directory $(call top_netlist,$(BIST_STAGE)) LEVEL=hcfar
 endif
 	@for file in $(bist_top) $(bist_det); do test -f $$file || { echo "sim-bist: $$file is missing" >&2; exit 1; }; done
 	@mkdir -p $(BIST_DIR)

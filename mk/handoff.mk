@@ -8,7 +8,6 @@ HANDOFF_WORK    := $(HANDOFF)/work
 HANDOFF_CHECKS  := $(HANDOFF_WORK)/checks.txt
 HANDOFF_MODES   := func detoff shift
 HANDOFF_CORNERS := slow typ fast
-TOP_BUILD       := $(FLOW_BUILD)/hcfar
 
 HANDOFF_LIBS_slow := $(call lib_files,slow_1p08V_125C,slow_1p08V_125C)
 HANDOFF_LIBS_fast := $(call lib_files,fast_1p32V_m40C,fast_1p32V_m55C)
