@@ -1,0 +1,40 @@
+# Mask comparison of two merged GDS of hcfar
+
+# make masks compares the released top GDS with the new one and fails on any difference beyond
+# metal and via. masks-cases runs it on MASKS_OLD against itself, a copy with one standard cell
+# moved by a site and a copy with one Metal2 shape added, and fails unless each ends as expected.
+# MASKS_FLAT=1 counts the differences on the flattened files as well (about 15 minutes a pair).
+MASKS_OLD    ?= build/base/hcfar/final.gds
+MASKS_NEW    ?= build/flow/hcfar_eco/final.gds
+MASKS_DIR    ?= build/masks
+MASKS_LAYERS ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+MASKS_FLAT   ?=
+MASKS_CASES  := $(MASKS_DIR)/cases
+
+# $(call compare_masks,new,report)
+compare_masks = $(PYTHON) scripts/compare_masks.py --old $(MASKS_OLD) --new $(1) --top hcfar \
+	--layers $(MASKS_LAYERS) --out $(2) $(if $(filter 1,$(MASKS_FLAT)),--flat)
+
+.PHONY: masks masks-cases
+
+masks:
+	@mkdir -p $(MASKS_DIR)
+	@$(call compare_masks,$(MASKS_NEW),$(MASKS_DIR)/masks.txt)
+
+# Each case is name:file:expected exit:text of its verdict line
+masks-cases:
+	@mkdir -p $(MASKS_CASES) && rm -f $(MASKS_CASES)/summary.txt
+	@$(PYTHON) scripts/masks_cases.py --gds $(MASKS_OLD) --out $(MASKS_CASES)
+	@for run in "same:$(MASKS_OLD):0:PASS, no layer differs" \
+	  "moved:$(MASKS_CASES)/moved.gds:1:FAIL base layers differ: Activ.drawing, GatPoly.drawing, Cont.drawing" \
+	  "metal2:$(MASKS_CASES)/metal2.gds:0:PASS, metal and via only, 1 layer differs (Metal2.drawing 1), masks Metal2"; do \
+	  name=$${run%%:*}; rest=$${run#*:}; file=$${rest%%:*}; rest=$${rest#*:}; want=$${rest%%:*}; text=$${rest#*:}; \
+	  $(call compare_masks,$$file,$(MASKS_CASES)/$$name.txt) > /dev/null; status=$$?; \
+	  verdict=$$(tail -1 $(MASKS_CASES)/$$name.txt); \
+	  if [ $$status -eq $$want ] && [[ "$$verdict" == *"$$text"* ]]; then result=pass; else result=FAIL; fi; \
+	  echo "masks $$name: exit $$status, $$result: $$verdict" | tee -a $(MASKS_CASES)/summary.txt; \
+	done
+	@grep -q "moved: .*placement differs" $(MASKS_CASES)/summary.txt \
+	  || { echo "masks: the moved cell is not reported as a placement difference" >&2; exit 1; }
+	@! grep -q "^masks [a-z0-9]*: exit [0-9]*, FAIL" $(MASKS_CASES)/summary.txt \
+	  || { echo "masks: a case did not end as expected, reports in $(MASKS_CASES)" >&2; exit 1; }
