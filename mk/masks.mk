@@ -1,9 +1,10 @@
 # Mask comparison of two merged GDS of hcfar
 
 # make masks compares the released top GDS with the new one and fails on any difference beyond
-# metal and via. masks-cases runs it on MASKS_OLD against itself, a copy with one standard cell
-# moved by a site and a copy with one Metal2 shape added, and fails unless each ends as expected.
-# MASKS_FLAT=1 counts the differences on the flattened files as well (about 15 minutes a pair).
+# metal and via. masks-cases runs it on MASKS_OLD against itself and against three copies (one
+# standard cell moved by a site, one Metal2 shape added to the top cell, one Metal1 shape added
+# inside sg13g2_fill_2), and fails unless each ends as expected. MASKS_FLAT=1 counts the
+# differences on the flattened files as well, which takes about 20 minutes a pair.
 MASKS_OLD    ?= build/base/hcfar/final.gds
 MASKS_NEW    ?= build/flow/hcfar_eco/final.gds
 MASKS_DIR    ?= build/masks
@@ -27,7 +28,8 @@ masks-cases:
 	@$(PYTHON) scripts/masks_cases.py --gds $(MASKS_OLD) --out $(MASKS_CASES)
 	@for run in "same:$(MASKS_OLD):0:PASS, no layer differs" \
 	  "moved:$(MASKS_CASES)/moved.gds:1:FAIL base layers differ: Activ.drawing, GatPoly.drawing, Cont.drawing" \
-	  "metal2:$(MASKS_CASES)/metal2.gds:0:PASS, metal and via only, 1 layer differs (Metal2.drawing 1), masks Metal2"; do \
+	  "metal2:$(MASKS_CASES)/metal2.gds:0:PASS, metal and via only, 1 layer differs (Metal2.drawing 1), masks Metal2" \
+	  "filler:$(MASKS_CASES)/filler.gds:0:PASS, metal and via only, 1 layer differs (Metal1.drawing "; do \
 	  name=$${run%%:*}; rest=$${run#*:}; file=$${rest%%:*}; rest=$${rest#*:}; want=$${rest%%:*}; text=$${rest#*:}; \
 	  $(call compare_masks,$$file,$(MASKS_CASES)/$$name.txt) > /dev/null; status=$$?; \
 	  verdict=$$(tail -1 $(MASKS_CASES)/$$name.txt); \

@@ -11,6 +11,8 @@ import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
 
+from check_handoff import Failed as Unreadable, gds_structures
+
 # Metal and via layers: their drawing, fill and slots make the mask, and pins, labels and fill
 # blockages move with the wires. Their resistor, net, boundary, OPC and probe purposes are markers
 # that no router writes, so those must stay as they are, like every other layer.
@@ -19,6 +21,9 @@ VIAS = ("Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2")
 METAL_PURPOSES = ("drawing", "filler", "slit", "pin", "label", "text", "nofill")
 VIA_PURPOSES = ("drawing",)
 MASK_PURPOSES = ("drawing", "filler", "slit")
+
+# Differing shapes placed flat at most, beyond which their sum is reported
+FLAT_LIMIT = 2000000
 
 # Front end: wells, active, implants, poly and contacts, and the bipolar and high-voltage layers
 BASE = {"Substrate", "Activ", "GatPoly", "PolyRes", "NWell", "nBuLay", "PWell", "pSD", "nSD", "SalBlock",
@@ -80,6 +85,16 @@ class Side:
         if not pathlib.Path(path).is_file():
             raise Failed(f"{path} is missing")
         self.path = path
+
+        # The reader joins two structures of one name into one cell, so the stream is read for names first
+        try:
+            structures = collections.Counter(gds_structures(path))
+        except Unreadable as error:
+            raise Failed(str(error))
+        repeated = [name for name, count in structures.items() if count > 1]
+        if repeated:
+            raise Failed(f"{path} holds cells more than once, such as {repeated[:3]}")
+
         self.layout = db.Layout()
         self.layout.read(str(path))
         tops = [cell.name for cell in self.layout.top_cells()]
@@ -94,26 +109,26 @@ class Side:
                 raise Failed(f"{path} holds layer {key[0]}/{key[1]} twice")
             self.layers[key] = index
 
-        # Each name once: the comparison goes by cell name
-        names = collections.Counter(cell.name for cell in self.layout.each_cell())
-        repeated = [name for name, count in names.items() if count > 1]
-        if repeated:
-            raise Failed(f"{path} holds cells more than once, such as {repeated[:3]}")
         self.order = [self.layout.cell(index).name for index in self.layout.each_cell_top_down()]
         self.cells = {name: self.layout.cell(name) for name in self.order}
 
         # Instances by their exact placement in database units, shown in microns
         self.instances = {}
+        self.placed = {}
         self.shown = {}
         for name, cell in self.cells.items():
             placed = collections.Counter()
             for instance in cell.each_inst():
                 child = self.layout.cell(instance.cell_index).name
                 array = (str(instance.a), str(instance.b), instance.na, instance.nb) if instance.is_regular_array() else None
-                key = (child, str(instance.cplx_trans), array)
-                placed[key] += 1
-                self.shown[key] = str(instance.dcplx_trans) + (
-                    f" array {instance.na}x{instance.nb} step {instance.da} {instance.db}" if array else "")
+                placement = (child, str(instance.cplx_trans), array)
+                placed[placement] += 1
+                if placement not in self.placed:
+                    transform = instance.cplx_trans
+                    self.placed[placement] = [db.ICplxTrans(instance.a * i + instance.b * j) * transform
+                                              for i in range(instance.na) for j in range(instance.nb)] if array else [transform]
+                    self.shown[placement] = str(instance.dcplx_trans) + (
+                        f" array {instance.na}x{instance.nb} step {instance.da} {instance.db}" if array else "")
             self.instances[name] = placed
 
         # Flat counts by layer of each cell's own tree, children first
@@ -137,29 +152,52 @@ class Side:
             shapes[shape_key(shape.text if shape.is_text() else shape.polygon, self.path, name)] += 1
         return shapes
 
+    def flat_shapes(self, name, key, transform):
+        """Every shape of a cell's tree on one layer, placed by transform."""
+        index = self.layers.get(key)
+        if index is None:
+            return
+        cursor = self.cells[name].begin_shapes_rec(index)
+        while not cursor.at_end():
+            shape = cursor.shape()
+            item = shape.text if shape.is_text() else shape.polygon
+            yield shape_key(item, self.path, name, transform * cursor.trans())
+            cursor.next()
 
-def shape_key(item, path, name):
+
+def shape_key(item, path, name, transform=None):
     # A box, a path and a polygon of the same outline are one shape, as on the mask
+    if transform is not None and item is not None:
+        item = item.transformed(transform)
     if isinstance(item, db.Text):
-        return ("text", item.string, str(item.trans), item.size)
+        return ("text", item.string, item.trans, item.size)
     if isinstance(item, db.Polygon):
         return item
     raise Failed(f"{path}: cell {name} holds a shape that is neither polygon, box, path nor text")
 
 
-def compare(old, new):
-    """Flat shapes in one side and not the other, by layer, from a comparison cell by cell.
+def place(item, transform):
+    if isinstance(item, tuple):
+        text = db.Text(item[1], item[2]).transformed(transform)
+        return ("text", text.string, text.trans, item[3])
+    return item.transformed(transform)
 
-    Each cell reached along the same instances in both files is compared once for its own
-    shapes and weighted by the number of such paths. An instance in one file alone brings
-    the whole flat tree of its cell on that side. Placement differences are returned too.
+
+def compare(old, new):
+    """Flat shapes in one side and not the other, by layer, found cell by cell.
+
+    Every cell reached along the same instances in both files is compared for its own shapes,
+    and an instance in one file alone brings the whole tree of its cell on that side. Only these
+    differing parts are then placed in the top cell and compared flat, so a shape of a moved cell
+    that lands on an identical shape counts as it would in a flat comparison.
     """
     keys = set(old.flat[old.top]) | set(new.flat[new.top])
-    differ = collections.Counter()
-    paths = collections.Counter({old.top: 1})
-    placements = []
+    weights = collections.Counter({old.top: 1})
+    parents = collections.defaultdict(list)
+    upper = collections.Counter()
+    parts, placements = [], []
     for name in old.order:
-        weight = paths[name]
+        weight = weights[name]
         if not weight or name not in new.cells:
             continue
 
@@ -169,7 +207,8 @@ def compare(old, new):
                 continue
             before, after = old.own(name, key), new.own(name, key)
             if before != after:
-                differ[key] += weight * (sum((before - after).values()) + sum((after - before).values()))
+                upper[key] += weight * (sum((before - after).values()) + sum((after - before).values()))
+                parts.append(("own", name, key, before - after, after - before))
 
         # Instances
         for instance in set(old.instances[name]) | set(new.instances[name]):
@@ -177,39 +216,65 @@ def compare(old, new):
             count_old, count_new = old.instances[name][instance], new.instances[name][instance]
             repeat = array[2] * array[3] if array else 1
             common = min(count_old, count_new)
-            paths[child] += weight * common * repeat
+            if common:
+                weights[child] += weight * common * repeat
+                parents[child].append((name, instance, common))
             for side, extra in ((old, count_old - common), (new, count_new - common)):
                 if not extra:
                     continue
                 for key, value in side.flat[child].items():
-                    differ[key] += weight * extra * repeat * value
+                    upper[key] += weight * extra * repeat * value
+                parts.append(("instance", name, side, instance, extra))
                 placements.append((name, child, side.shown[instance], side is old, extra, set(side.flat[child])))
-    return keys, differ, placements
+
+    # Large differences are left at their sum, which can only be higher
+    if sum(upper.values()) > FLAT_LIMIT:
+        return keys, upper, placements, False
+
+    paths = {old.top: [db.ICplxTrans()]}
+
+    def transforms(name):
+        if name not in paths:
+            paths[name] = [parent_transform * element for parent, instance, common in parents[name]
+                           for parent_transform in transforms(parent) for element in old.placed[instance]
+                           for _ in range(common)]
+        return paths[name]
+
+    found = {side: collections.defaultdict(collections.Counter) for side in ("old", "new")}
+    for part in parts:
+        if part[0] == "own":
+            _, name, key, gone, added = part
+            for transform in transforms(name):
+                for side, shapes in (("old", gone), ("new", added)):
+                    for item, count in shapes.items():
+                        found[side][key][place(item, transform)] += count
+        else:
+            _, name, side, instance, extra = part
+            label = "old" if side is old else "new"
+            for transform in transforms(name):
+                for element in side.placed[instance]:
+                    for key in side.flat[instance[0]]:
+                        for item in side.flat_shapes(instance[0], key, transform * element):
+                            found[label][key][item] += extra
+    differ = collections.Counter()
+    for key in keys:
+        before, after = found["old"][key], found["new"][key]
+        differ[key] = sum((before - after).values()) + sum((after - before).values())
+    return keys, differ, placements, True
 
 
 def flat_compare(old, new, keys):
-    """The same count from the flattened files: polygons by exact geometry, texts by string and place."""
+    """The same count from the flattened files, shape by shape (about 20 minutes for hcfar)."""
     differ = collections.Counter()
     for key in keys:
-        regions, texts = [], []
-        for side in (old, new):
-            index = side.layers.get(key)
-            region, labels = db.Region(), collections.Counter()
-            if index is not None:
-                shapes = side.layout.cell(side.top).begin_shapes_rec(index)
-                shapes.shape_flags = db.Shapes.SAll & ~db.Shapes.STexts
-                region = db.Region(shapes)
-                cursor = side.layout.cell(side.top).begin_shapes_rec(index)
-                cursor.shape_flags = db.Shapes.STexts
-                while not cursor.at_end():
-                    text = cursor.shape().text.transformed(cursor.trans())
-                    labels[("text", text.string, str(text.trans), text.size)] += 1
-                    cursor.next()
-            region.merged_semantics = False
-            regions.append(region)
-            texts.append(labels)
-        differ[key] = (regions[0].not_in(regions[1]).count() + regions[1].not_in(regions[0]).count()
-                       + sum((texts[0] - texts[1]).values()) + sum((texts[1] - texts[0]).values()))
+        remaining = collections.Counter(old.flat_shapes(old.top, key, db.ICplxTrans()))
+        added = 0
+        for item in new.flat_shapes(new.top, key, db.ICplxTrans()):
+            if remaining[item] > 0:
+                remaining[item] -= 1
+            else:
+                added += 1
+        differ[key] = sum(count for count in remaining.values() if count > 0) + added
     return differ
 
 
@@ -230,7 +295,7 @@ def main():
     try:
         names = layer_names(pathlib.Path(args.layers))
         old, new = Side(args.old, args.top), Side(args.new, args.top)
-        keys, differ, placements = compare(old, new)
+        keys, differ, placements, exact = compare(old, new)
         flat = flat_compare(old, new, keys) if args.flat else None
     except (Failed, OSError, RuntimeError, ElementTree.ParseError) as error:
         out.write_text(f"compare_masks: FAIL {error}\n")
@@ -241,6 +306,8 @@ def main():
     lines.append(f"old: {args.old}")
     lines.append(f"new: {args.new}")
     lines.append(f"top cell {args.top}, layers named by {args.layers}")
+    if not exact:
+        lines.append(f"over {FLAT_LIMIT:,} shapes differ, so each count is the sum of the differing parts without cancellation")
     lines.append("")
     header = f"{'layer':<22} {'GDS':>7}  {'class':<8} {'shapes old':>12} {'shapes new':>12} {'differ':>10}"
     if flat is not None:

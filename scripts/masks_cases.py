@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copies of a GDS with one cell moved by a site and with one Metal2 shape added, for compare_masks.py."""
+"""Copies of a GDS with one cell moved by a site, one Metal2 shape added and one filler cell changed, for compare_masks.py."""
 
 import argparse
 import pathlib
@@ -15,7 +15,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--gds", required=True)
     parser.add_argument("--top", default="hcfar")
-    parser.add_argument("--out", required=True, help="folder for moved.gds and metal2.gds")
+    parser.add_argument("--out", required=True, help="folder for the copies")
     args = parser.parse_args()
 
     out = pathlib.Path(args.out)
@@ -45,6 +45,15 @@ def main():
     top.shapes(layout.layer(10, 0)).insert(box)
     layout.write(str(out / "metal2.gds"), save)
     print(f"masks_cases: metal2.gds has a Metal2 box added at {box}")
+
+    # One Metal1 rectangle inside the filler cell's own layout, so it repeats at every placement
+    layout = db.Layout()
+    layout.read(args.gds)
+    filler = layout.cell("sg13g2_fill_2")
+    box = db.DBox(0.3, 1.5, 0.5, 1.7)
+    filler.shapes(layout.layer(8, 0)).insert(box)
+    layout.write(str(out / "filler.gds"), save)
+    print(f"masks_cases: filler.gds has a Metal1 box added to sg13g2_fill_2 at {box}")
 
 
 if __name__ == "__main__":
