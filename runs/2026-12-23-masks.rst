@@ -152,7 +152,8 @@ of its 24,702 placements at both levels.
      - 24,702
 
 The flat column comes from ``--flat`` runs of the three copies (about
-33 minutes each, three at once). Every other layer reads 0 in both columns.
+33 minutes each, three at once), started before the structure-name check and
+some renaming went into ee102e3, which change no count. Every other layer reads 0 in both columns.
 The buffer's 35 contacts give 42 differing contact shapes rather than 70,
 because after the move by one site (0.48 um) 14 of them land where another
 contact of the same cell stood. The first version of the script added the
