@@ -6,7 +6,7 @@
 # inside sg13g2_fill_2), and fails unless each ends as expected. MASKS_FLAT=1 counts the
 # differences on the flattened files as well, which takes about 20 minutes a pair.
 MASKS_OLD    ?= build/base/hcfar/final.gds
-MASKS_NEW    ?= build/flow/hcfar_eco/final.gds
+MASKS_NEW    ?= build/eco/hcfar/final.gds
 MASKS_DIR    ?= build/masks
 MASKS_LAYERS ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 MASKS_FLAT   ?=

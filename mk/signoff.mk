@@ -1,24 +1,31 @@
 # Whole sign-off of both levels with the own checks
 
-# Both levels are built to GDS with the ECO, DET first since the top reads its views, and each
-# gets its whole sign-off run. Flat timing then reads those runs' final netlists and parasitics,
-# and the own simulations run on the final netlists. Every step runs, whatever failed before
-# it, and the table of steps and times is in build/signoff/steps.txt. A level's step passes on
-# SIGNOFF PASS or OPEN, every other step on exit 0.
+# Release 1.3 is a metal-only ECO of release 1.2. DET is built by the flow, which gives release
+# 1.2's DET byte for byte, the base top is rebuilt from release 1.2's register file and compared
+# with the release, and the patch list is applied to it (mk/eco.mk). Each level then gets its whole
+# sign-off run, the masks are compared with the base's, flat timing reads the sign-off runs' final
+# netlists and parasitics, and the own simulations run on the final netlists, the patched top's
+# among them. Every step runs, whatever failed before it, and the table of steps and times is in
+# build/signoff/steps.txt. A level's step passes on SIGNOFF PASS or OPEN, every other step on exit 0.
 SIGNOFF_LEVELS := hcfar_det hcfar
-SIGNOFF_STEPS  := $(SIGNOFF_LEVELS:%=build-%) $(SIGNOFF_LEVELS:%=signoff-%) flat-timing \
+SIGNOFF_STEPS  := build-hcfar_det base metal-eco $(SIGNOFF_LEVELS:%=signoff-%) masks flat-timing \
 	sim-reset sim-scan poweroff-sim sim-bist
 SIGNOFF_LOGS   := $(SIGNOFF_OUT)/logs
+SIGNOFF_CONFIG_hcfar_det := signoff/hcfar_det.toml
+SIGNOFF_CONFIG_hcfar     := signoff/hcfar_eco.toml
+released_top  = TOP_BUILD=$(ECO_B)
 
 step_build-hcfar_det   = $(MAKE) --no-print-directory gds views ir LEVEL=hcfar_det
-step_build-hcfar       = $(MAKE) --no-print-directory gds views ir LEVEL=hcfar
+step_base              = $(MAKE) --no-print-directory base
+step_metal-eco         = $(MAKE) --no-print-directory metal-eco
 step_signoff-hcfar_det = $(call whole_run,hcfar_det,-D build=$(FLOW_BUILD)/hcfar_det)
-step_signoff-hcfar     = $(call whole_run,hcfar,-D build=$(FLOW_BUILD)/hcfar -D det=$(FLOW_BUILD)/hcfar_det)
+step_signoff-hcfar     = $(call whole_run,hcfar,-D build=$(ECO_B) -D det=$(FLOW_BUILD)/hcfar_det)
+step_masks             = $(MAKE) --no-print-directory masks MASKS_OLD=$(BASE_BUILD)/hcfar/final.gds MASKS_NEW=$(ECO_B)/final.gds
 step_flat-timing       = $(MAKE) --no-print-directory flat-timing FLAT_SOURCE_hcfar=signoff FLAT_SOURCE_hcfar_det=signoff
-step_sim-reset         = $(MAKE) --no-print-directory sim-reset
-step_sim-scan          = $(MAKE) --no-print-directory sim-scan LEVEL=hcfar
-step_poweroff-sim      = $(MAKE) --no-print-directory poweroff-sim
-step_sim-bist          = $(MAKE) --no-print-directory sim-bist
+step_sim-reset         = $(MAKE) --no-print-directory sim-reset $(released_top)
+step_sim-scan          = $(MAKE) --no-print-directory sim-scan LEVEL=hcfar $(released_top)
+step_poweroff-sim      = $(MAKE) --no-print-directory poweroff-sim $(released_top)
+step_sim-bist          = $(MAKE) --no-print-directory sim-bist $(released_top)
 
 # The release bars apply unless SIGNOFF_RELEASE is emptied for a working run: nothing may be open
 SIGNOFF_RELEASE ?= --release
@@ -26,7 +33,7 @@ signoff_bars     = $(if $(SIGNOFF_RELEASE),with the release bars (--release),wit
 
 # $(call whole_run,level,options): its verdict is the log's last SIGNOFF line, kept beside the
 # output folder, which every run empties first
-whole_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(1) $(SIGNOFF_RELEASE) $(2) \
+whole_run = $(SIGNOFF) run $(SIGNOFF_CONFIG_$(1)) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(1) $(SIGNOFF_RELEASE) $(2) \
 	> $(SIGNOFF_OUT)/$(1).log 2>&1; status=$$?; tail -25 $(SIGNOFF_OUT)/$(1).log; \
 	verdict=$$(grep -E "^SIGNOFF [A-Z]+" $(SIGNOFF_OUT)/$(1).log | tail -1 | cut -d' ' -f2); \
 	[ $$status -eq 0 ] && { [ "$$verdict" = PASS ] || [ "$$verdict" = OPEN ]; }
