@@ -412,7 +412,7 @@ CI_STEPS := ci-model ci-cases ci-formal $(CI_LEVELS:%=ci-bench-%) $(CI_LEVELS:%=
 	$(foreach level,$(CI_LEVELS),ci-place-$(level) ci-flow-$(level)) $(CI_LEVELS:%=ci-early-%) \
 	$(CI_LEVELS:%=ci-route-check-%) $(CI_LEVELS:%=ci-layout-%) \
 	$(CI_LEVELS:%=ci-equivalence-%) $(CI_LEVELS:%=ci-equivalence-routed-%) $(CI_LEVELS:%=ci-floorplan-%) \
-	ci-sim-reset $(CI_LEVELS:%=ci-sim-scan-%)
+	ci-sim-reset $(CI_LEVELS:%=ci-sim-scan-%) ci-metal-eco
 
 .PHONY: ci ci-steps $(CI_STEPS)
 
@@ -500,6 +500,16 @@ ci-sim-reset: ci-flow-hcfar_det ci-flow-hcfar
 
 $(CI_LEVELS:%=ci-sim-scan-%): ci-sim-scan-%: ci-flow-hcfar_det ci-flow-%
 	$(call ci_step,$(MAKE) --no-print-directory sim-scan LEVEL=$*)
+
+# The metal-only release on DET as built here: release 1.2's top rebuilt and compared with the
+# release, the patch applied, the masks compared, and sign-off's frozen, equivalence and routing
+# checks on the patched top
+ECO_CHECKS := frozen,equiv,rtl,routing,antenna
+ci-metal-eco: ci-flow-hcfar_det
+	$(call ci_step,$(MAKE) --no-print-directory metal-eco && \
+	  $(MAKE) --no-print-directory masks MASKS_OLD=$(BASE_BUILD)/hcfar/final.gds MASKS_NEW=$(ECO_B)/final.gds && \
+	  $(call signoff_run,signoff/hcfar_eco.toml,$(CI_DIR)/so_top_eco,--only $(ECO_CHECKS) \
+	    -D build=$(ECO_B) -D det=$(FLOW_BUILD)/hcfar_det))
 
 clean-level:
 	rm -rf $(B)

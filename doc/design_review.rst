@@ -368,3 +368,68 @@ record that shows the change and the test that keeps it.
      - ``make doc-images`` draws hcfar from its merged GDS and DET routed, at
        2,000 pixels or more.
      - ``doc/images/hcfar_gds.png``, ``doc/images/hcfar_det_route.png``
+
+Review of release 1.2
+=====================
+
+Release 1.2 (``runs/2026-12-22-release-1.2.rst``) is the taped-out base of
+release 1.3, which changes the metal and via layers alone. The table holds the
+one change of the specification and the findings of a read of release 1.2's
+documents, records and pictures. Each row names the run that shows the result.
+
+.. list-table:: findings on release 1.2
+   :header-rows: 1
+   :widths: 4 26 8 30 32
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The driver has to read STATUS after every STACK_DONE interrupt to learn
+       that a stack lost objects.
+     - medium
+     - IRQ_STATUS[5] OVERFLOW and IRQ_ENABLE[5] (commit 95f06b0), made on
+       release 1.2's layout by the patch list ``flow/hcfar/eco_1.3.txt``:
+       17 strip spares and two register-file gates taken over, 40 nets routed
+       again, no cell added, moved or resized.
+     - Top bench overflow run and its per-case bit 5 check, power-off
+       simulation (``runs/2026-12-23-irq-overflow-bench.rst``); sign-off's
+       frozen, equiv and rtl on the patched top; ``make masks``
+       (``runs/2026-12-23-masks.rst``); ``runs/2026-12-23-release-1.3.rst``
+   * - H2
+     - The kit's extra DRC rules inside DET and ``make power`` were last run
+       on release 1.1's layout.
+     - low
+     - Both run again on release 1.2's DET, which release 1.3 keeps, and the
+       extra rules on the merged top GDS.
+     - ``runs/2026-12-23-extra-rules-power.rst``
+   * - H3
+     - The reset tree's crosstalk flags were in the run records but not in the
+       README's open items, and the tree's grouping was taken to follow the
+       flops' order.
+     - low
+     - The tree was read against the flops' places: its groups follow the
+       places, and the wide nets come from the group size of eight and the
+       few top-level buffers. The risk and the next all-layer revision's
+       change are listed as open.
+     - ``runs/2026-12-23-reset-tree-read.rst``; integration notes, Crosstalk
+       on DET's reset tree
+   * - H4
+     - The README gave about two hours for ``make signoff``, where release
+       1.2's run took 38 min 20 s.
+     - low
+     - The README gives the measured time with its run.
+     - ``runs/2026-12-23-release-1.3.rst``
+   * - H5
+     - The strip's spares only just held the change. Its two clusters stand
+       1,640 um apart, and only their size-4 buffer and inverter can drive a
+       net from one to the other, so two gates of the register file had to be
+       taken over. Every leaf of the pclk tree had eight sinks, so the new
+       flops hang on the trunk through spare buffers.
+     - low
+     - None in a metal-only release. A next all-layer revision should put a
+       cluster beside the register file, with more flops and size-4 drivers,
+       and leave a free sink on some pclk leaves.
+     - Integration notes, Release 1.3 metal-only ECO

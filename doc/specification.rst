@@ -957,7 +957,7 @@ partition and the reset and power-off simulations of the netlists. A later
 change to ``rtl/`` needs a reason from a report, a review or a failing test,
 named in its commit.
 
-The freeze was reopened for two changes and now stands at commit b1f0686:
+The freeze was reopened for three changes and now stands at commit 95f06b0:
 
 .. list-table:: changes after the first freeze
    :header-rows: 1
@@ -974,6 +974,11 @@ The freeze was reopened for two changes and now stands at commit b1f0686:
      - pwr_seq keeps the strip's ``aresetn`` synchronizer in ``test_mode``. Taken
        straight from the port, a pulse between two pclk edges was missed and
        left STATUS.DRAINED at 0 until ``presetn``.
+   * - 95f06b0
+     - apb_regs gains IRQ_STATUS[5] OVERFLOW and IRQ_ENABLE[5] (release 1.3),
+       so that the driver learns of lost objects from the interrupt alone. The
+       change is made in the metal layers of release 1.2 (interface document
+       and integration notes, Release 1.3 metal-only ECO).
 
 The outcome of a status word in ``test_mode`` after ``presetn`` was settled in
 the interface document without a change to the RTL.

@@ -24,9 +24,13 @@ FLOW_METAL_ECO := flow/metal_eco.tcl flow/setup.tcl $(wildcard flow/hcfar/*.tcl)
 .PHONY: base metal-eco
 
 # The base top, and DET's start for its frozen check, each compared with the release
+# The release was built at 8 threads, and the layout repeats byte for byte only at the same count:
+# DET too must be built at 8 (the default)
+BASE_THREADS := 8
+
 base:
 	@$(MAKE) --no-print-directory gds LEVEL=hcfar FLOW_BUILD=$(BASE_BUILD) DET_BUILD=$(FLOW_BUILD)/hcfar_det \
-	  APB_REGS=$(BASE_APB)
+	  APB_REGS=$(BASE_APB) THREADS=$(BASE_THREADS)
 	@$(MAKE) --no-print-directory netlist STAGE=eco LEVEL=hcfar_det
 	@mkdir -p $(BASE_BUILD)/hcfar_det
 	@for file in eco.odb eco.def eco.v; do cmp -s $(FLOW_BUILD)/hcfar_det/$$file $(BASE_BUILD)/hcfar_det/$$file \
