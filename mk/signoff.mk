@@ -96,3 +96,16 @@ clock-report:
 	  range > $(CLOCK_DIR)/summary.txt
 	@$(foreach level,$(SIGNOFF_LEVELS),$(foreach corner,$(CLOCK_CORNERS),$(call clock_session,$(level),$(corner))))
 	@cat $(CLOCK_DIR)/summary.txt
+
+# The kit's extra DRC rules on each level's GDS, from the flow build in EXTRA_FLOW. The top's run
+# takes DET as a black box on DET's whole run (EXTRA_DET_REPORT), which must be of the same GDS.
+EXTRA_FLOW       ?= $(FLOW_BUILD)
+EXTRA_OUT        ?= $(SIGNOFF_OUT)/extra
+EXTRA_DET_REPORT ?= $(SIGNOFF_OUT)/hcfar_det/report.json
+extra_options_hcfar_det = -D build=$(EXTRA_FLOW)/hcfar_det
+extra_options_hcfar     = -D build=$(EXTRA_FLOW)/hcfar -D det=$(EXTRA_FLOW)/hcfar_det -D det_report=$(EXTRA_DET_REPORT)
+
+.PHONY: extra-drc-hcfar_det extra-drc-hcfar
+extra-drc-hcfar_det extra-drc-hcfar: extra-drc-%:
+	@mkdir -p $(EXTRA_OUT)
+	@$(call signoff_run,signoff/$*_extra.toml --only drc,$(EXTRA_OUT)/$*,$(extra_options_$*))
