@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Extra DRC rules and power on the layout of release 1.2
-=====================================================
+======================================================
 
 Release 1.2's sign-off judges DET's DRC by the kit's main rules alone, because
 a ``--release`` of over 10,000 cells leaves the extra rules out, and ``make
@@ -192,3 +192,5 @@ Density was not checked at either level. The SRAMs stay black boxes in DRC,
 as in every run. The merged GDS was not checked flat with DET's layout in
 place, which no sign-off configuration can ask for, because a hardened block
 is a black box at the top. The BIST window's power was not measured again.
+The new make targets were not seen failing on a bad input. They pass on
+sign-off's verdict through the same ``signoff_run`` rule as CI's steps.
