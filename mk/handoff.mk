@@ -1,8 +1,8 @@
 # Hand-off views for chip integration
 
 # make handoff builds both levels through the ECO, their final netlists and the top's GDS, and then
-# writes the package into HANDOFF afresh. handoff-package alone writes it from the flow's present
-# files. Every check runs whatever failed before it, and any failure fails the target.
+# writes the package into HANDOFF afresh. handoff-package alone writes it from the present files.
+# Every check runs whatever failed before it, and any failure fails the target.
 HANDOFF         ?= build/handoff
 HANDOFF_WORK    := $(HANDOFF)/work
 HANDOFF_CHECKS  := $(HANDOFF_WORK)/checks.txt
@@ -12,6 +12,15 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_LIBS_slow := $(call lib_files,slow_1p08V_125C,slow_1p08V_125C)
 HANDOFF_LIBS_fast := $(call lib_files,fast_1p32V_m40C,fast_1p32V_m55C)
 HANDOFF_LIBS_typ  := $(call lib_files,typ_1p20V_25C,typ_1p20V_25C)
+
+# The released top is release 1.2's with the metal-only ECO of mk/eco.mk, and its package carries
+# the mask list and shows DET's files unchanged from release 1.2. HANDOFF_TOP=flow packages the
+# flow's own top instead, as a next all-layer revision will, without either.
+HANDOFF_TOP     ?= eco
+HANDOFF_RELEASE := base/release-1.2/handoff.sha256
+handoff_eco      = $(filter eco,$(HANDOFF_TOP))
+handoff_top      = $(if $(handoff_eco),$(ECO_B),$(FLOW_BUILD)/hcfar)
+$(if $(filter-out eco flow,$(HANDOFF_TOP)),$(error HANDOFF_TOP is eco or flow, not '$(HANDOFF_TOP)'))
 
 # Layout sessions of the top, which reads DET through its views
 handoff_top_env = LEVEL=hcfar BUILD_DIR=$(TOP_BUILD) DET_ABSTRACT=$(DET_ABSTRACT) \
@@ -36,14 +45,19 @@ handoff_check_session = $(call layout,flow/handoff_check.tcl,$(HANDOFF_WORK)/log
 
 handoff:
 	@$(MAKE) --no-print-directory netlist STAGE=eco LEVEL=hcfar_det
+ifeq ($(HANDOFF_TOP),eco)
+	@$(MAKE) --no-print-directory metal-eco
+	@$(MAKE) --no-print-directory masks MASKS_OLD=$(BASE_BUILD)/hcfar/final.gds MASKS_NEW=$(ECO_B)/final.gds
+else
 	@$(MAKE) --no-print-directory gds netlist STAGE=eco LEVEL=hcfar
+endif
 	@$(MAKE) --no-print-directory handoff-package
 
 handoff-package:
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_WORK)/logs
-	@echo "hand-off of hcfar from $(FLOW_BUILD) into $(HANDOFF), logs in $(HANDOFF_WORK)/logs"
-	@$(MAKE) --no-print-directory handoff-views
-	@$(MAKE) --no-print-directory handoff-checks
+	@echo "hand-off of hcfar from $(handoff_top) and $(DET_BUILD) into $(HANDOFF), logs in $(HANDOFF_WORK)/logs"
+	@$(MAKE) --no-print-directory handoff-views TOP_BUILD=$(handoff_top)
+	@$(MAKE) --no-print-directory handoff-checks TOP_BUILD=$(handoff_top)
 
 handoff-views:
 	@for file in $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.v \
@@ -52,7 +66,8 @@ handoff-views:
 	@for pair in $(TOP_BUILD)/eco.v:$(TOP_BUILD)/eco.odb $(DET_BUILD)/eco.v:$(DET_BUILD)/eco.odb \
 	  $(TOP_BUILD)/final.gds:$(TOP_BUILD)/final.def $(DET_BUILD)/final.gds:$(DET_BUILD)/final.def \
 	  $(TOP_BUILD)/final.def:$(TOP_BUILD)/eco.odb $(DET_BUILD)/final.def:$(DET_BUILD)/eco.odb \
-	  $(DET_ABSTRACT):$(DET_BUILD)/eco.odb $(TOP_BUILD)/eco.odb:$(DET_ABSTRACT); do \
+	  $(DET_ABSTRACT):$(DET_BUILD)/eco.odb $(TOP_BUILD)/eco.odb:$(DET_ABSTRACT) \
+	  $(if $(handoff_eco),$(MASKS_DIR)/masks.txt:$(TOP_BUILD)/final.gds $(MASKS_DIR)/masks.txt:$(BASE_BUILD)/hcfar/final.gds); do \
 	  [ $${pair%%:*} -nt $${pair#*:} ] || { echo "handoff: $${pair%%:*} is older than $${pair#*:}" >&2; exit 1; }; done
 
 # GDS, netlists and power intent as the flow and the sources have them
@@ -61,7 +76,9 @@ handoff-views:
 	@cp $(DET_BUILD)/eco.v $(HANDOFF)/hcfar_det.v
 	@cp upf/hcfar.upf $(HANDOFF)/hcfar.upf
 	@$(PYTHON) scripts/handoff_pins.py --out $(HANDOFF)/hcfar_pins.txt
-	@$(PYTHON) scripts/handoff_spares.py --def hcfar_det=$(DET_BUILD)/final.def --def hcfar=$(TOP_BUILD)/final.def --out $(HANDOFF)/hcfar_spares.txt
+	@$(PYTHON) scripts/handoff_spares.py --def hcfar_det=$(DET_BUILD)/final.def --def hcfar=$(TOP_BUILD)/final.def \
+	  $(if $(handoff_eco),--patch hcfar=$(ECO_PATCH) --release 1.3 --lef $(CELL_LEFS)) --out $(HANDOFF)/hcfar_spares.txt
+	@$(if $(handoff_eco),cp $(MASKS_DIR)/masks.txt $(HANDOFF)/hcfar_masks.txt)
 
 # Flat netlist, linked from both final netlists with the kit's views alone
 	@echo "flat netlist"
@@ -129,8 +146,15 @@ handoff-checks:
 	  --det $(HANDOFF)/hcfar_det.v --lef $(HANDOFF)/hcfar.lef)
 	@$(call handoff_check,sdc,$(PYTHON) scripts/check_handoff.py sdc --sdc $(HANDOFF_MODES:%=$(HANDOFF)/hcfar_%.sdc) \
 	  --project $(HANDOFF_MODES:%=$(HANDOFF_WORK)/sdc/project_%.sdc) --handoff $(HANDOFF_MODES:%=$(HANDOFF_WORK)/sdc/handoff_%.sdc))
+ifeq ($(HANDOFF_TOP),eco)
+	@$(call handoff_check,det_unchanged,$(PYTHON) scripts/check_handoff.py unchanged --list $(HANDOFF_RELEASE) \
+	  --dir $(HANDOFF) --files 'hcfar_det[._]')
+	@$(call handoff_check,masks,$(PYTHON) scripts/check_handoff.py masks --report $(HANDOFF)/hcfar_masks.txt \
+	  --gds $(HANDOFF)/hcfar.gds --release $(HANDOFF_RELEASE))
+endif
 	@$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF) --checks $(HANDOFF_CHECKS) \
 	  --stamp hcfar=$(TOP_BUILD)/eco.sha --stamp hcfar_det=$(DET_BUILD)/eco.sha \
+	  $(if $(handoff_eco),--note "hcfar: release 1.2's top with the metal-only ECO of $(ECO_PATCH), built in $(TOP_BUILD)") \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LIBS_$(corner):%=--liberty $(corner)=%) \
 	    $(FLAT_LIBS_$(corner):%=--signoff-liberty $(corner)=%))
 	@$(call handoff_check,manifest,$(PYTHON) scripts/check_handoff.py manifest --dir $(HANDOFF))

@@ -51,7 +51,11 @@ def describe(name, path, liberty):
         "hcfar_pins.txt": ("source", "pin order from the interface document with the pin layers of the floorplan, "
                            "checked against the placed pins"),
         "hcfar_spares.txt": ("eco of both levels", "spare cells of both levels for metal-only fixes: instance, cell, "
-                             "place and orientation, generated from the final DEFs by scripts/handoff_spares.py"),
+                             "place, orientation and use (those that a metal-only release took with the change each "
+                             "serves), generated from the final DEFs and the patch list by scripts/handoff_spares.py"),
+        "hcfar_masks.txt": ("gds of hcfar", "masks of the metal-only release: hcfar.gds compared with the former "
+                            "release's merged GDS layer by layer, with the layers that differ and by how many shapes, "
+                            "written by scripts/compare_masks.py"),
         "hcfar.lef": ("eco of hcfar", "abstract: signal pins, VDD_AO, VDD_DET and VSS taps on TopMetal1, "
                       "obstructions on Metal1 to TopMetal1 with the pins left clear, TopMetal2 free"),
     }
@@ -102,6 +106,7 @@ def main():
     parser.add_argument("--dir", required=True, type=pathlib.Path)
     parser.add_argument("--stamp", action="append", default=[], help="LEVEL=PATH of a level's ECO stamp")
     parser.add_argument("--checks", type=pathlib.Path, help="the checks' verdicts, one a line")
+    parser.add_argument("--note", action="append", default=[], help="a line on where the files come from")
     parser.add_argument("--liberty", action="append", default=[], metavar="CORNER=PATH",
                         help="a Liberty file that the timing models of CORNER were written with")
     parser.add_argument("--signoff-liberty", action="append", default=[], metavar="CORNER=PATH",
@@ -121,6 +126,7 @@ def main():
         if not stamp.is_file():
             sys.exit(f"handoff_manifest: no stamp {path} of {level}")
         lines.append(f"# {level}: ECO stage from inputs stamped {stamp.read_text().strip()}")
+    lines.extend(f"# {note}" for note in args.note)
     if args.checks:
         if not args.checks.is_file():
             sys.exit(f"handoff_manifest: no verdicts in {args.checks}")
