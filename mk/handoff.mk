@@ -20,6 +20,7 @@ HANDOFF_TOP     ?= eco
 HANDOFF_RELEASE := base/release-1.2/handoff.sha256
 handoff_eco      = $(filter eco,$(HANDOFF_TOP))
 handoff_top      = $(if $(handoff_eco),$(ECO_B),$(FLOW_BUILD)/hcfar)
+handoff_note     = hcfar: release 1.2's top with the metal-only ECO of $(ECO_PATCH), built in $(ECO_B)
 $(if $(filter-out eco flow,$(HANDOFF_TOP)),$(error HANDOFF_TOP is eco or flow, not '$(HANDOFF_TOP)'))
 
 # Layout sessions of the top, which reads DET through its views
@@ -154,7 +155,7 @@ ifeq ($(HANDOFF_TOP),eco)
 endif
 	@$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF) --checks $(HANDOFF_CHECKS) \
 	  --stamp hcfar=$(TOP_BUILD)/eco.sha --stamp hcfar_det=$(DET_BUILD)/eco.sha \
-	  $(if $(handoff_eco),--note "hcfar: release 1.2's top with the metal-only ECO of $(ECO_PATCH), built in $(TOP_BUILD)") \
+	  $(if $(handoff_eco),--note "$(handoff_note)") \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LIBS_$(corner):%=--liberty $(corner)=%) \
 	    $(FLAT_LIBS_$(corner):%=--signoff-liberty $(corner)=%))
 	@$(call handoff_check,manifest,$(PYTHON) scripts/check_handoff.py manifest --dir $(HANDOFF))
