@@ -646,6 +646,198 @@ coordinates, and ``u_det`` stands at (105.60, 83.16) um in hcfar.
    budgets if a port path changed, and for a new flop the clock skew to the
    registers it talks to, since a leaf gains one sink.
 
+Release 1.3 metal-only ECO
+==========================
+
+Release 1.3 is release 1.2 with one change of the specification made in the
+metal and via layers alone. It adds an interrupt for label overflow, so the
+driver no longer has to read STATUS after every STACK_DONE to learn that a
+stack lost objects. DET is release 1.2's byte for byte (RTL, netlist, layout
+and views), and so are the ports, the pin order, every cell of the top and
+every layer below Metal1.
+
+What changed
+------------
+
+Two bits were added to the register file in the always-on strip:
+
+.. list-table:: New register bits
+   :header-rows: 1
+   :widths: 22 14 10 10 44
+
+   * - register
+     - bit
+     - access
+     - reset
+     - function
+   * - IRQ_STATUS (0x034)
+     - 5, OVERFLOW
+     - W1C
+     - 0
+     - set by a status word with ``ev_stack`` whose overflow field is not
+       zero, the word that also sets STATUS.OVERFLOW
+   * - IRQ_ENABLE (0x038)
+     - 5
+     - RW
+     - 0
+     - takes IRQ_STATUS[5] into ``irq``
+
+``irq`` follows bit 5 one pclk cycle later, as it does bits 0 to 4. An event
+wins over a W1C clear in the same cycle, and both bits keep their values while
+DET is off. Bits 31 to 6 still read 0. The interface document's register map
+is the reference.
+
+The new logic is always-on, so only the strip's two spare clusters on VDD_AO
+could hold it. DET's 69 clusters sit on the switched rail. The register file
+is at the strip's west end, ``spare_000`` stands at x = 900 to 950 um (about
+550 um east of it) and ``spare_001`` at x = 2,540 to 2,590 um. Each cluster has
+one flop and ten gates, so the two new registers need both clusters. We put
+IRQ_ENABLE[5], the read term and the ``irq`` term in ``spare_000``, next to
+their inputs, and IRQ_STATUS[5] with its next-state logic in ``spare_001``.
+Only three nets then cross between the clusters: the set term, the
+IRQ_STATUS write strobe and the new flop's output. A size-1 gate may drive
+0.3 pF, about 1,500 um of wire at the slow corner, and these nets run 1.6 to
+2.3 mm, so each is driven by the cluster's ``buf_4`` or ``inv_4``.
+
+The read and ``irq`` terms needed one gate more than ``spare_000`` had left,
+so two gates of the register file were taken over:
+
+* ``_1911_`` (``sg13g2_and2_1``) gated PRDATA[5] before. That gating moved into
+  the cluster's ``o21ai_1`` and ``inv_1``, and ``_1911_`` now forms
+  IRQ_STATUS[5] AND IRQ_ENABLE[5] for ``irq``.
+* ``_2114_`` (``sg13g2_nand2_1``) formed the ``irq`` term of bit 4. The
+  cluster's ``a21oi_1`` now forms the terms of bits 4 and 5 together into the
+  same input of ``_2115_``, and ``_2114_`` reads IRQ_ENABLE[5] onto PRDATA.
+
+Every leaf buffer of the pclk tree already drove 8 sinks, the kit's fanout
+limit, so neither new flop could join a leaf. Each flop got its own spare
+``buf_1``, driven from the trunk net ``_0291_`` that feeds the four tree
+buffers. The new flops are thus one buffer from the trunk, where the other
+registers are two, and their clock comes early. At the slow corner it reaches
+``spare_001_dfrbp_1`` after 0.86 ns against 1.20 ns at the worst register
+launching into it (the ECO stage's ``eco_slow.skew.rpt``). RESET_B of both
+flops joins ``reset_tree_1_29258``, the register file's reset net, which had
+one sink before.
+
+.. list-table:: Spares after release 1.3 (``hcfar_spares.txt``)
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - cluster
+     - used by release 1.3
+     - left
+   * - ``spare_000``
+     - all 11: dfrbp_1, mux2_1, buf_1, nor2_1, inv_4, buf_4, a21oi_1,
+       nand2_1, xor2_1, o21ai_1, inv_1
+     - none
+   * - ``spare_001``
+     - 6: dfrbp_1, buf_1, buf_4, a21oi_1, inv_1, nand2_1
+     - inv_4, mux2_1, nor2_1, o21ai_1, xor2_1
+   * - DET's 69
+     - none
+     - 690 gates and 69 flops
+
+The strip therefore has five gates and no flop left. A later metal-only fix
+in the strip that needs a register can only take one over from the logic.
+``hcfar_spares.txt`` marks each used spare and each gate taken over with the
+change it serves and the nets it drives, read from the patch list
+(``flow/hcfar/eco_1.3.txt``) and checked against the patched DEF.
+
+Masks
+-----
+
+The patched top's merged GDS was compared with release 1.2's layer by layer
+(``make masks``, ``scripts/compare_masks.py``). The old file is the GDS that
+``make base`` rebuilds, and its SHA-256 is that of release 1.2's packaged
+``hcfar.gds``. The package carries the result as ``hcfar_masks.txt``.
+
+.. list-table:: Layers that differ from release 1.2
+   :header-rows: 1
+   :widths: 30 14 20 20 16
+
+   * - layer
+     - GDS
+     - shapes in 1.2
+     - shapes in 1.3
+     - differ
+   * - Metal1.drawing
+     - 8/0
+     - 16,258,286
+     - 16,258,314
+     - 112
+   * - Metal2.drawing
+     - 10/0
+     - 7,930,046
+     - 7,930,164
+     - 472
+   * - Via1.drawing
+     - 19/0
+     - 6,185,506
+     - 6,185,531
+     - 75
+   * - Via2.drawing
+     - 29/0
+     - 3,045,682
+     - 3,045,722
+     - 174
+   * - Metal3.drawing
+     - 30/0
+     - 3,299,530
+     - 3,299,748
+     - 558
+   * - Via3.drawing
+     - 49/0
+     - 1,481,783
+     - 1,481,844
+     - 101
+   * - Metal4.drawing
+     - 50/0
+     - 444,002
+     - 444,156
+     - 242
+   * - Via4.drawing
+     - 66/0
+     - 1,189,240
+     - 1,189,282
+     - 54
+   * - Metal5.drawing
+     - 67/0
+     - 96,472
+     - 96,553
+     - 103
+
+A shape counts when it is in only one of the two files, so a wire that moved
+counts twice. Every base layer (Activ, GatPoly, Cont, pSD, NWell) and every
+layer that the cells and macros fix is identical, and so are TopVia1 and
+TopMetal1. The ECO
+therefore orders nine masks: Metal1 to Metal5 and Via1 to Via4.
+
+How it was checked
+------------------
+
+* ``make base`` rebuilds release 1.2's top from its own register file on DET
+  as the flow builds it, and fails unless both levels' ECO databases, their
+  DEFs and DET's netlist have the release's MD5 (the top's database
+  ``274672f6110aff2aae48b67afe27f60e``).
+* ``make metal-eco`` applies the patch list to that database and routes only
+  the touched nets again. No cell is added, moved, resized or removed.
+* Sign-off of the patched top (``signoff/hcfar_eco.toml``) holds it to release
+  1.2's layout with a ``[frozen]`` start that keeps the ports, base layers,
+  placement, pins, pin order and outline, and its ``equiv`` and ``rtl``
+  checks judge the patched netlist against the synthesized new RTL. DET is
+  signed off again against release 1.2's netlist.
+* The reset, scan shift, power-off and BIST netlist simulations run on the
+  patched top's netlist with DET's. The power-off simulation also checks that
+  a pending OVERFLOW survives DET being switched off.
+* The mask comparison above fails on any difference below Metal1 and was seen
+  failing on a copy with one standard cell moved by a site
+  (``runs/2026-12-23-masks.rst``).
+* ``make handoff`` fails unless DET's netlist and parasitics in the package
+  have release 1.2's SHA-256 (``base/release-1.2/handoff.sha256``) and the
+  mask list ends PASS against release 1.2's GDS.
+
+The figures of these steps are in ``runs/2026-12-23-handoff-1.3.rst``.
+
 What the chip adds
 ==================
 
