@@ -714,10 +714,11 @@ limit, so neither new flop could join a leaf. Each flop got its own spare
 ``buf_1``, driven from the trunk net ``_0291_`` that feeds the four tree
 buffers. The new flops are thus one buffer from the trunk, where the other
 registers are two, and their clock comes early. At the slow corner it reaches
-``spare_001_dfrbp_1`` after 0.86 ns against 1.20 ns at the worst register
-launching into it (the ECO stage's ``eco_slow.skew.rpt``). RESET_B of both
-flops joins ``reset_tree_1_29258``, the register file's reset net, which had
-one sink before.
+``spare_001_dfrbp_1`` after 0.86 ns, against 1.20 ns at the launching
+register with the largest skew to it (``u_seq.u_aresetn_sync.u_stage2``, in
+the ECO stage's ``eco_slow.skew.rpt``). RESET_B of both flops joins
+``reset_tree_1_29258``, the register file's reset net, which had one sink
+before.
 
 .. list-table:: Spares after release 1.3 (``hcfar_spares.txt``)
    :header-rows: 1
@@ -809,8 +810,8 @@ The patched top's merged GDS was compared with release 1.2's layer by layer
 A shape counts when it is in only one of the two files, so a wire that moved
 counts twice. Every base layer (Activ, GatPoly, Cont, pSD, NWell) and every
 layer that the cells and macros fix is identical, and so are TopVia1 and
-TopMetal1. The ECO
-therefore orders nine masks: Metal1 to Metal5 and Via1 to Via4.
+TopMetal1. The ECO therefore orders nine masks: Metal1 to Metal5 and Via1 to
+Via4.
 
 How it was checked
 ------------------
@@ -825,7 +826,8 @@ How it was checked
   1.2's layout with a ``[frozen]`` start that keeps the ports, base layers,
   placement, pins, pin order and outline, and its ``equiv`` and ``rtl``
   checks judge the patched netlist against the synthesized new RTL. DET is
-  signed off again against release 1.2's netlist.
+  signed off again with a ``[frozen]`` start at release 1.2's netlist that
+  keeps its ports, netlist, clock tree and logic.
 * The reset, scan shift, power-off and BIST netlist simulations run on the
   patched top's netlist with DET's. The power-off simulation also checks that
   a pending OVERFLOW survives DET being switched off.
@@ -836,7 +838,10 @@ How it was checked
   have release 1.2's SHA-256 (``base/release-1.2/handoff.sha256``) and the
   mask list ends PASS against release 1.2's GDS.
 
-The figures of these steps are in ``runs/2026-12-23-handoff-1.3.rst``.
+The package's checks, the mask list, the frozen, ``equiv`` and ``rtl``
+checks of the patched top and the four netlist simulations are recorded with
+their figures in ``runs/2026-12-23-handoff-1.3.rst``. The whole sign-off of
+both levels is not quoted here.
 
 What the chip adds
 ==================
