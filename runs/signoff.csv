@@ -4,16 +4,16 @@ hcfar,bench_labeler_stalls,0
 hcfar,cell_area_um2,32312.6
 hcfar,core_area_um2,247956
 hcfar,die_area_um2,8.10242e+06
-hcfar,excepted_endpoints,1940
+hcfar,excepted_endpoints,1948
 hcfar,exceptions,12
-hcfar,hold_slack_ns,0.053101
+hcfar,hold_slack_ns,0.093399
 hcfar,max_delays_ns,47.843
 hcfar,period_ns,7.843
-hcfar,power_mw,202.429
-hcfar,setup_slack_ns,0.245165
-hcfar,synth_cells,1546
-hcfar,timed_endpoints,3234
-hcfar,wire_length_um,150539
+hcfar,power_mw,202.424
+hcfar,setup_slack_ns,0.244355
+hcfar,synth_cells,1554
+hcfar,timed_endpoints,3246
+hcfar,wire_length_um,170920
 hcfar_det,bench_cycles_per_kpixel,4000
 hcfar_det,bench_labeler_stalls,0
 hcfar_det,cell_area_um2,2.10768e+06
@@ -24,7 +24,7 @@ hcfar_det,exceptions,10
 hcfar_det,hold_slack_ns,0.0582
 hcfar_det,max_delays_ns,47.843
 hcfar_det,period_ns,7.843
-hcfar_det,power_mw,201.662
+hcfar_det,power_mw,201.636
 hcfar_det,setup_slack_ns,0.019547
 hcfar_det,synth_cells,102320
 hcfar_det,timed_endpoints,83491
