@@ -22,8 +22,9 @@ the ports, pin order and registers are in the interface document.
    with its four VDD_AO taps.
 
 The package that ``make handoff`` writes (GDS, LEF, Liberty for each corner,
-netlists, SPEF, SDC, UPF and the pin list) is described in
-``runs/2026-12-22-handoff.rst``.
+netlists, SPEF, SDC, UPF, the pin list, the spare list and, for the metal-only
+release 1.3, the mask list) is described in ``runs/2026-12-22-handoff.rst`` and
+``runs/2026-12-23-handoff-1.3.rst``.
 
 The die, the tap positions and the static drop come from release 1.0 (commit
 7ec2f7e, ``runs/2026-12-22-release.rst``) and are the same in release 1.1
@@ -694,7 +695,8 @@ is at the strip's west end, ``spare_000`` stands at x = 900 to 950 um (about
 one flop and ten gates, so the two new registers need both clusters. We put
 IRQ_ENABLE[5], the read term and the ``irq`` term in ``spare_000``, next to
 their inputs, and IRQ_STATUS[5] with its next-state logic in ``spare_001``.
-Only three nets then cross between the clusters: the set term, the
+Besides pclk, the reset and ``pwdata[5]``, which its size-4 port buffer
+drives, only three nets then cross between the clusters: the set term, the
 IRQ_STATUS write strobe and the new flop's output. A size-1 gate may drive
 0.3 pF, about 1,500 um of wire at the slow corner, and these nets run 1.6 to
 2.3 mm, so each is driven by the cluster's ``buf_4`` or ``inv_4``.
@@ -719,6 +721,21 @@ register with the largest skew to it (``u_seq.u_aresetn_sync.u_stage2``, in
 the ECO stage's ``eco_slow.skew.rpt``). RESET_B of both flops joins
 ``reset_tree_1_29258``, the register file's reset net, which had one sink
 before.
+
+.. figure:: images/hcfar_eco_west.png
+   :width: 700
+   :alt: the strip from x = 100 to 1,000 um with the ECO's nets alone drawn, from the register file to spare_000
+
+   The west of the strip, x = 100 to 1,000 um, with only the nets that the
+   ECO touched drawn (green): the register file on the left, ``spare_000`` on
+   the right, and the three nets to ``spare_001`` leaving eastwards
+   (``make eco-images``).
+
+.. figure:: images/hcfar_eco_east.png
+   :width: 400
+   :alt: the strip around spare_001 with the ECO's nets alone drawn
+
+   ``spare_001`` at x = 2,540 to 2,590 um, where the crossing nets end.
 
 .. list-table:: Spares after release 1.3 (``hcfar_spares.txt``)
    :header-rows: 1
@@ -862,10 +879,12 @@ What the chip adds
 Open items
 ==========
 
-``signoff/pending`` is empty at release 1.2 (commit fc3d56f): both levels
-end SIGNOFF PASS under sign-off's release bars, flat timing passes in every
-mode at both corners, and the hand-off's 17 checks pass
-(``runs/2026-12-22-release-1.2.rst``). What remains for the chip:
+At release 1.3 both levels end SIGNOFF PASS under sign-off's release bars,
+flat timing passes in every mode at both corners, and the hand-off's 19 checks
+pass (``runs/2026-12-23-release-1.3.rst``). ``signoff/pending`` holds one tool
+row: sign-off refuses DET's final DEF as its own frozen start, so ``make
+base``'s MD5 comparisons with release 1.2 stand in for DET's layout kinds.
+What remains for the chip:
 
 * Neither level's density was checked: metal fill and density are the
   chip's.
@@ -878,6 +897,11 @@ mode at both corners, and the hand-off's 17 checks pass
   2.1 ns at the slow corner, and the output path behind the register is
   already a clock-to-output, two inverters and the port buffer. At the top,
   against the chip's budgets of ``doc/interface.rst``, setup has
-  +0.245 ns in sign-off and the flat run's worst path +0.183 ns.
-* The kit's extra DRC rules inside DET ran clean on release 1.1's layout and
-  were not run again on release 1.2's.
+  +0.244 ns in sign-off.
+* The kit's extra DRC rules pass inside DET (release 1.2's layout, which
+  release 1.3 keeps) and at the top with DET as a black box, but the merged
+  GDS is not checked flat: shapes where the two levels meet are the chip's to
+  check (``runs/2026-12-23-extra-rules-power.rst``).
+* The layout tool's crosstalk estimate flags nets of DET's reset tree, which
+  sign-off does not judge (see Crosstalk on DET's reset tree above).
+* The strip has five spare gates and no spare flop left after release 1.3.
