@@ -16,7 +16,9 @@ the ports, pin order and registers are in the interface document.
    :width: 700
    :alt: hcfar from its GDS: DET's 18 SRAMs in blue, standard cells in grey, TopMetal1 supplies in orange, the strip along the south edge
 
-   ``hcfar`` drawn from the merged GDS of release 1.1 by ``make doc-images``:
+   ``hcfar`` drawn from the merged GDS of release 1.2 by ``make doc-images``
+   (release 1.3 differs in a few strip wires, drawn in Release 1.3 metal-only
+   ECO below):
    DET's SRAM arrays (blue), cells (grey), the TopMetal1 straps and the east
    and west trunks (orange), and the always-on strip along the south edge
    with its four VDD_AO taps.
