@@ -473,3 +473,23 @@ count is the router's. Area is the core.
      - 0
      - 7.58
      - 2026-12-22-release-1.2
+   * - hcfar
+     - 95f06b0
+     - release 1.3, metal-only ECO of release 1.2's top (9352dd9)
+     - +0.241
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 7.58
+     - 2026-12-23-release-1.3
+   * - hcfar
+     - 95f06b0
+     - full-layer build of the new RTL, after the ECO (CI's path)
+     - +0.242
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 7.58
+     - 2026-12-23-release-1.3
