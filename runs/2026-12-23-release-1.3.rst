@@ -223,6 +223,12 @@ pattern does not need a value from the new flops. No ATPG ran, so these are
 fault counts, not coverage figures. The bench and the power-off simulation
 test the new registers functionally.
 
+After the ECO the strip has 5 spare gates and no spare flop left, all in
+``spare_001``, and DET keeps its 690 spare gates and 69 spare flops
+(``hcfar_spares.txt`` of the hand-off). The top's sign-off ran the kit's extra
+DRC rules too, as it does for a design under 10,000 cells, and its DRC check
+passed.
+
 What was not run or stays open
 ==============================
 
