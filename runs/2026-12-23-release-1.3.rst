@@ -215,11 +215,12 @@ The new flops are not on a scan chain: chain 16 keeps its 208 flops, and the
 strip has 210. So scan neither sets nor reads IRQ_STATUS[5] and IRQ_ENABLE[5],
 and the logic in front of them is not observed by scan at all. Counted as two
 stuck-at faults a pin, the change's 19 cells (17 spares and the two gates taken
-over) carry 112 faults, 1.0% of the strip's 10,958 (1,692 cells of
-``build/eco/hcfar/eco.v``, ties and fill aside). Of these, 68 sit on the two
-flops, their next-state logic and their clock buffers and are untested by
-scan. The other 44, in the read and ``irq`` terms, are tested only where a
-pattern does not need a value from the new flops. No ATPG ran, so these are
+over) carry 114 faults on their 57 connected pins, 1.0% of the strip's 10,958
+(1,692 cells of ``build/eco/hcfar/eco.v``, ties and fill aside). Of these, 66
+sit on the two flops, their next-state logic and their clock buffers and are
+untested by scan. The other 48, in the read and ``irq`` terms and the status
+bit's return buffer, are tested only where a pattern does not need a value
+from the new flops. No ATPG ran, so these are
 fault counts, not coverage figures. The bench and the power-off simulation
 test the new registers functionally.
 
