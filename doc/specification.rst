@@ -685,6 +685,145 @@ IRQ_STATUS and IRQ_ENABLE, and bit 5 takes exactly the latency of bits 0 to 4.
 Both registers are in the always-on strip and keep their bits while DET is
 off.
 
+Clock gating
+============
+
+DET is powered but waiting for most of the time it is on. At the camera's 50
+stacks a second a stack takes 7.71 ms of every 20 ms, so DET is idle about 60%
+of its on time, and at release 2.0 its registers took aclk in every cycle
+whatever they held. Release 3.0 stops the clock of every register group that
+has nothing to load. Idle here means DET powered and drained after a stack,
+either with CTRL.ENABLE set and no beat offered or with CTRL.ENABLE clear. In
+both cases every valid bit of the datapath is 0, so every gate below is closed
+except the ones that serve the stream edges and det_ctrl, which stay free.
+
+Each gate is the ``clock_gate`` wrapper over the kit's latch-based
+``sg13g2_slgcp_1``. A gate's enable is the OR of every condition that loads a
+register behind it. For pipeline data that release 2.0 loaded in every cycle
+but only read beside its valid bit, that condition is the valid of the stage
+that feeds it, so a closed gate leaves a value that nobody reads. Enables are
+made of state that the unit already has (stage valids, state codes, counts) and
+of the unit's registered input valid. No counter or state machine is added for
+gating, because a stuck-open enable changes no output and every new term is a
+mutant that the design's own bench cannot kill. Synthesis's own gate inference
+was tried on release 2.0's RTL and made 12 gates for 70 bits, leaving 2,932
+bits ungated as late by its estimate, so the gates are placed in the RTL and
+synthesis keeps them.
+
+.. list-table:: DET's clock gates (flops planned from release 2.0's synthesized netlist)
+   :header-rows: 1
+   :widths: 22 8 40 30
+
+   * - gate
+     - flops
+     - registers
+     - enable
+   * - ``g_tile[t].u_tile`` tile gate (4)
+     - 718 each
+     - the tile's step, vertical and horizontal sum and row registers
+     - a step from voxel_in, or a valid bit of the tile's pipeline
+   * - range_cfar gate
+     - 5,401
+     - gather, prefix, sweep and stages 1 to 5
+     - a window sum from tile 0, a tag push or emit, the sweep, or a stage
+       valid
+   * - peak_pick gate
+     - 771
+     - block reduction, division, FIFO
+     - a detection block, a stage valid, or a word in the FIFO
+   * - labeler gate
+     - 5,308
+     - label window, find and union pipeline, queue, flag vectors, retirement
+     - a pixel offered, a cut, or the labeler not idle
+   * - object_stats gate
+     - 467
+     - accumulator, queue, addresses
+     - an operation or retirement offered, or a queued request
+   * - object_out buffer gate
+     - about 560
+     - record buffer, stack-end counters
+     - a record offered, a buffered record, or a stack end
+   * - wrapper read gate (18)
+     - 1,088
+     - each SRAM wrapper's read register
+     - a read issued at the last edge, held in a free flop with reset
+   * - wrapper BIST gate (18)
+     - about 700
+     - each wrapper's command, compare and signature registers
+     - a command on its group's bus, or the compare pipeline busy
+   * - mbist, snapshot, status (det_ctrl)
+     - 137, 39, 96
+     - sequencer, configuration copy, status word
+     - the BIST state, the start of a run, a status word to send
+
+That is 48 gates behind which about 17,300 of DET's 17,900 flops stand. The
+final netlist's count is in the RTL freeze table and must be at least 90% of
+DET's flops behind a gate that is closed while DET is idle.
+
+These stay on the free clock:
+
+* the stream-edge registers, which launch the ports or capture a TREADY and
+  sit on their release 2.0 clock branches (voxel_in's pin and skid registers,
+  range_out, object_out's output and skid registers). A gate's 0.27 to 0.41 ns
+  on the object-record branch would take both the m_obj outputs and the
+  m_obj_tready input under 0.10 ns of margin;
+* det_ctrl's state, its synchronizers and the flags that make the gates'
+  enables, because they decide when the rest runs;
+* the SRAM macros' own clock pins, which take no clock power while their
+  operation pins are low, so their early branch stays as it is.
+
+In the strip, the register file's groups stand behind gates whose enables are
+every condition that loads them: APB writes and reads, DET's status words
+(stack, BIST and drain events), the sequencer's states and events, DET's reset
+and the clamps closing, and interrupts. A gate opened by write strobes alone
+would lose STATUS.DRAINED after an ``aresetn`` pulse with no APB access, and
+the stack and BIST results. The sequencer and the synchronizers stay free.
+
+Enable timing
+-------------
+
+The gate's latch closes on the rising edge at its own clock pin, which comes
+earlier than its flops' edge by the subtree below it. An enable is launched by
+a flop on the tree and must arrive before that earlier edge. For the largest
+subtree (range_cfar, 5,401 flops, four buffer levels at the fanout limit of 8)
+the flow expects about 1.2 ns below the gate and 0.4 ns through it, so the
+budget at the slow corner is 7.843 - 0.235 (uncertainty) - 0.1 (latch setup) -
+1.6 - 0.4 (clock to Q) = 5.5 ns for the OR of at most about 16 registered bits
+and the wire across the unit. Enables are no deeper than three gates, so they
+meet it with several nanoseconds to spare. Sign-off times the gating checks as
+setup and hold at each gate's enable pin.
+
+Reset, power and test
+---------------------
+
+Every register that decides an enable, or drives an SRAM's operation pins (MEN,
+WEN, REN and the BIST EN, MEN, WEN and REN pins), has DET's reset or is free,
+so after a reset every gate closes and every macro is deselected whatever the
+registers held before. Address, data and mask registers have no reset, because
+a macro ignores those pins while its operation pins are low. Registers behind a
+closed gate that have no reset are loaded before they are read, since each is
+read only beside a valid bit that comes out of reset at 0.
+
+* Power-up: DET's reset is held while VDD_DET rises, so the gates close and
+  the macros stay deselected before the clamps open. A register without reset
+  stays unknown behind its closed gate until its first load.
+* ``aresetn`` in mid-BIST: the sequencer, the wrappers' command registers and
+  their signatures are reset at once, so no macro stays in BIST mode and the
+  next stack runs on the functional port.
+* Power-down: the datapath drains first, so every gate is closed before DET's
+  reset asserts and the clamps close.
+* Scan shift: every gate's test enable is ``scan_en``, so every flop takes
+  the shift clock. In capture ``scan_en`` is 0 and each gate follows its
+  enable, as in functional mode.
+* BIST: the datapath's gates stay closed, mbist's gate and the running group's
+  wrapper BIST and read gates open, and the other groups' wrappers stay shut.
+
+When a stack starts after idle, the tiles' gates open with the first step,
+range_cfar's a few cycles later and the labeler's with the first pixel
+result, so DET's current rises from its idle figure to the workload's over
+the stack's first pixels. The integration notes give the step in mA and the
+cycles over which it happens.
+
 Memory BIST
 ===========
 
@@ -747,7 +886,16 @@ x^16 + x^12 + x^5 + 1 from zero. One clear cycle, the whole march of both
 backgrounds and the 7 drain commands give 0x2F18 (the reference model's
 ``bist_signature``). At the end of the run, a group whose signature is not
 0x2F18 has its bits set again. A macro whose group never ran, ran twice, was
-cut short or saw a changed march therefore reads as failed. BIST_PASS is set
+cut short or saw a changed march therefore reads as failed.
+
+The bus signature sees the sequencer's side only, so a wrapper cut from its bus,
+or one whose BIST gate never opens, would compare nothing and keep its sticky
+fail bit at 0. Each wrapper therefore folds the operations that reached its own
+macro's BIST pins, in the cycle they are at the pins, into a signature of its
+own with the same polynomial, cleared by its group's clear command. The wrapper
+reports a fail at the end of its group unless that signature equals the value
+of one whole march at its pins (the reference model's wrapper signature), and
+only then can the sequencer clear the macro's bit. BIST_PASS is set
 when all 18 bits are clear at the end of the run. The fail bits are in this
 order: bits 0 to 11 the line-buffer tiles (tile t, macro m is bit 3t+m), 12
 the label store, 13 the parent table, 14 to 17 the statistics macros.
