@@ -565,3 +565,133 @@ the RTL, by working runs, faults, resets and mutants through it (B1 to B7).
        does not count at a release, catches it; a wrapper whose fail bit is
        set by the clear and released by its own compares would close it.
      - ``runs/2026-12-23-bist-groups-bench.rst``
+
+Review of release 3.0
+=====================
+
+Release 3.0 is an all-layer revision of release 2.0 whose clock gates stop the
+registers of an idle DET and an idle strip (specification, Clock gating), and
+whose BIST wrappers each sign the operations that reached their macro. The
+plan was read for faults before it was filed (S1 to S5). The specification's
+clock-gating section was then reviewed before the RTL (G1 to G8). For G1 to G6
+the review bound monitors into release 2.0's RTL that counted, over the 12 runs
+of the top bench, the cycles in which a register's next value differed from
+its own while its planned enable was low. Each of those cycles is a load that a
+gate built as planned would drop.
+
+.. list-table:: findings on the release 3.0 plan and its clock-gating section
+   :header-rows: 1
+   :widths: 4 26 8 30 32
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The wrappers' BIST pin registers have no reset. Behind a gate that opens
+       only while its group runs, a power-up from all ones, or ``aresetn``
+       100 us into a BIST run, leaves A_BIST_EN at 1, and the macro ignores its
+       functional port through the next stack.
+     - high
+     - Every register that drives a macro's operation pins or a gate's enable,
+       or must read a known value when its gate first opens, has DET's reset or
+       stays free.
+     - A new bench that runs a stack after a BIST run cut by ``aresetn`` and
+       after power-up, each against the model
+   * - S2
+     - Sign-off takes a power workload only from a run of the configuration's
+       own bench, and a configuration that includes a level's own takes its
+       design file, so a window of a new idle bench cannot be named there.
+     - high
+     - Idle windows come from configurations with a design file of their own
+       whose bench is the new idle bench, on the same RTL and netlists.
+     - Sign-off power and ir of the idle configurations
+   * - S3
+     - A gate enable stuck at 1 changes no output. The design's own bench is
+       locked and a formal proof does not count at a release, so two such
+       draws take DET (27 of 30, bar 26) under its bar.
+     - high
+     - Enables are built from state the unit already has, with few new terms;
+       sign-off's mutants run on the gated RTL at its first landing; a survivor
+       that leaves a level under its bar stands as a listed miss.
+     - Sign-off's mutant check on the gated RTL
+   * - S4
+     - A gate's 0.27 to 0.41 ns on the object-record branch takes the m_obj
+       outputs to between +0.09 and -0.26 ns, under the 0.10 ns bar.
+     - medium
+     - Stream-edge registers stay free on their release 2.0 branches.
+     - Sign-off's port timing at both levels
+   * - S5
+     - A strip gate opened by write strobes alone leaves STATUS.DRAINED at 0
+       after an ``aresetn`` pulse, and loses stack and BIST results.
+     - medium
+     - Every gate's enable is the OR of every condition that loads a register
+       behind it.
+     - The top bench's areset, bist and workload runs
+   * - G1
+     - The wrapper's BIST gate opened on a command or a busy compare alone. The
+       bus returns to zero two cycles after the last drain command, when no
+       term is high, so ``bist_en`` stayed 1 in all 18 wrappers after the bist
+       run and every macro kept its BIST port.
+     - high
+     - The enable also takes the wrapper's own ``bist_en``, so the zero
+       command is loaded.
+     - The top bench's bist run, which runs a stack after BIST; the BIST
+       netlist simulation
+   * - G2
+     - object_stats' enable left out its engine and record pipeline. Once the
+       trailer's retirement was taken, the gate closed before the record
+       left, so det_ctrl waited in TRAILER; in 112 cycles of the frame run the
+       statistics macros' enable would have stayed at 1.
+     - high
+     - The enable takes the unit's own ``stats_idle``.
+     - Every run of the top bench that ends a stack
+   * - G3
+     - object_out's ``stack_done`` is a one-cycle pulse. Behind the buffer's
+       gate it stayed at 1 after the trailer's handshake, so det_ctrl sent
+       status words back to back at every stack end (1 to 13 times a run). A
+       place reserved before its record arrived (424 cycles in the workload)
+       was lost, which overruns the two-entry buffer.
+     - high
+     - ``stack_done`` is free, and the buffer's enable takes the reservation.
+     - The top bench's status checks and the backpressure run
+   * - G4
+     - The strip's ``sts_ack`` falls when the synchronized request falls, with
+       no APB access. Behind a gate it stayed 1, so no later status word was
+       sent and power-down hung in STOPPING.
+     - high
+     - ``sts_ack`` is free, with the synchronizers.
+     - The top bench's power and areset runs
+   * - G5
+     - ``irq`` follows IRQ_STATUS and IRQ_ENABLE one pclk cycle later, when the
+       APB is idle. Behind a write-strobe gate it stayed high after a W1C
+       write (3 to 27 such cycles a run).
+     - high
+     - ``irq`` is free.
+     - The top bench's interrupt checks
+   * - G6
+     - voxel_in's counters, credits, flush state and drain count were in
+       neither list. A credit returns in cycles with no beat and no step
+       (252 in the workload); gated on voxel_in's own traffic it was lost,
+       ``datapath_idle`` never came, and a stop never finished.
+     - medium
+     - They stay free, and count as free in the 90% figure.
+     - The top bench's power and reconfig runs, which stop DET
+   * - G7
+     - The wrapper's read flag recorded the functional read. In BIST the macro
+       reads through its BIST pins (the parent table's last element through
+       port B), so the read register was never reloaded and every fail bit
+       was set.
+     - medium
+     - The flag is the read that the macro did, through the port it used.
+     - The top bench's bist run and the BIST fault bench
+   * - G8
+     - One wrapper signature for every wrapper type either fails one type or
+       misses a cut B-port read, and a fold of every BC_EN cycle is not
+       complete when the sequencer samples the fail bits.
+     - low
+     - The signature folds the macro operations alone, with the port, and has
+       one value for each wrapper type.
+     - The model's test of the signatures; the two cut copies against the
+       BIST fault bench

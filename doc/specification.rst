@@ -737,20 +737,24 @@ synthesis keeps them.
      - a pixel offered, a cut, or the labeler not idle
    * - object_stats gate
      - 467
-     - accumulator, queue, addresses
-     - an operation or retirement offered, or a queued request
+     - accumulator, queue, addresses, the read and record pipeline
+     - an operation or retirement offered, or the unit not idle (its own
+       ``stats_idle``, which covers the engine and the record pipeline)
    * - object_out buffer gate
      - about 560
      - record buffer, stack-end counters
-     - a record offered, a buffered record, or a stack end
+     - a place reserved, a record offered, a buffered record, or a stack end
    * - wrapper read gate (18)
      - 1,088
-     - each SRAM wrapper's read register
-     - a read issued at the last edge, held in a free flop with reset
+     - each SRAM wrapper's read register (both ports' on the parent table)
+     - a read that the macro did at the last edge, through the port it used:
+       the BIST pins' read while ``bist_en`` is set, else the functional
+       one, held in a free flop with reset
    * - wrapper BIST gate (18)
      - about 700
      - each wrapper's command, compare and signature registers
-     - a command on its group's bus, or the compare pipeline busy
+     - BC_EN on its group's bus, the wrapper's own ``bist_en`` (so that the
+       bus's return to zero is loaded), or the compare pipeline busy
    * - mbist, snapshot, status (det_ctrl)
      - 137, 39, 96
      - sequencer, configuration copy, status word
@@ -769,6 +773,11 @@ These stay on the free clock:
   m_obj_tready input under 0.10 ns of margin;
 * det_ctrl's state, its synchronizers and the flags that make the gates'
   enables, because they decide when the rest runs;
+* voxel_in's counters, credits, flush state and drain count, because a
+  credit returns from peak_pick in cycles with no beat and no step, and
+  ``datapath_idle`` waits for every credit;
+* object_out's ``stack_done``, a one-cycle pulse that must fall in the
+  cycle after the trailer's handshake, when nothing else loads;
 * the SRAM macros' own clock pins, which take no clock power while their
   operation pins are low, so their early branch stays as it is.
 
@@ -777,7 +786,10 @@ every condition that loads them: APB writes and reads, DET's status words
 (stack, BIST and drain events), the sequencer's states and events, DET's reset
 and the clamps closing, and interrupts. A gate opened by write strobes alone
 would lose STATUS.DRAINED after an ``aresetn`` pulse with no APB access, and
-the stack and BIST results. The sequencer and the synchronizers stay free.
+the stack and BIST results. The sequencer, the synchronizers, the status
+acknowledge ``sts_ack`` (it falls when the synchronized request falls, with
+no APB access) and ``irq`` (it follows IRQ_STATUS and IRQ_ENABLE one pclk
+cycle after they change, when the APB is already idle) stay free.
 
 Enable timing
 -------------
@@ -892,10 +904,14 @@ The bus signature sees the sequencer's side only, so a wrapper cut from its bus,
 or one whose BIST gate never opens, would compare nothing and keep its sticky
 fail bit at 0. Each wrapper therefore folds the operations that reached its own
 macro's BIST pins, in the cycle they are at the pins, into a signature of its
-own with the same polynomial, cleared by its group's clear command. The wrapper
-reports a fail at the end of its group unless that signature equals the value
-of one whole march at its pins (the reference model's wrapper signature), and
-only then can the sequencer clear the macro's bit. BIST_PASS is set
+own with the same polynomial, cleared by its group's clear command. It folds
+the macro operations alone (write or read, value and address, with the port a
+read used), whose last one is at the pins two cycles after the group's last
+command, so the signature is complete before the sequencer samples the fail
+bits. The wrapper reports a fail at the end of its group unless that signature
+equals the value of one whole march at its pins, one value for each wrapper
+type (the reference model's wrapper signatures), and only then can the
+sequencer clear the macro's bit. BIST_PASS is set
 when all 18 bits are clear at the end of the run. The fail bits are in this
 order: bits 0 to 11 the line-buffer tiles (tile t, macro m is bit 3t+m), 12
 the label store, 13 the parent table, 14 to 17 the statistics macros.
