@@ -43,7 +43,7 @@ BLACKBOX_hcfar     := hcfar_det
 FLOW_COMMON    := flow/setup.tcl flow/scan.tcl
 FLOW_FLOORPLAN := flow/floorplan.tcl flow/pins.tcl $(wildcard flow/$(LEVEL)/*.tcl)
 FLOW_PLACE     := flow/place.tcl flow/spares.tcl flow/ir.tcl flow/reports.tcl $(wildcard flow/$(LEVEL)/*.tcl)
-FLOW_CTS       := flow/cts.tcl flow/macro_clocks.tcl flow/clocks.tcl flow/corner_report.tcl $(wildcard flow/$(LEVEL)/*.tcl)
+FLOW_CTS       := flow/cts.tcl flow/clock_gates.tcl flow/macro_clocks.tcl flow/clocks.tcl flow/corner_report.tcl $(wildcard flow/$(LEVEL)/*.tcl)
 FLOW_ROUTE     := flow/route.tcl flow/clocks.tcl flow/corner_report.tcl $(wildcard flow/$(LEVEL)/*.tcl)
 FLOW_ECO       := flow/eco.tcl flow/antenna_check.tcl flow/eco_antenna.tcl flow/corner_report.tcl flow/clocks.tcl \
 	$(wildcard flow/$(LEVEL)/*.tcl)

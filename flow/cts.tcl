@@ -14,6 +14,13 @@ read_constraints
 set_layers
 estimate_parasitics -placement
 
+# Clock gates at their registers
+source flow/clock_gates.tcl
+if {[place_clock_gates] > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Clock feed cells that the RTL places (dont_touch since placement) take the size that the level
 # gives them, before the tree is built round them
 if {[info exists clock_feed_sizes]} {
@@ -157,6 +164,7 @@ if {[info exists object_ports]} {
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+report_clock_gates $reports/cts_clock_gates.txt $clock_port
 
 # Crosstalk estimate on the reset tree, each flagged net, asked in trials before the repair
 if {[llength [info procs report_reset_noise]] > 0} {

@@ -1,0 +1,106 @@
+# Clock gates: each placed at its registers before the tree, and each gated branch's insertion
+# against the free registers' after it
+
+set clock_gate_pattern sg13g2_slgcp_*
+
+proc clock_gate_insts {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $::clock_gate_pattern [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+# Clock pins below a net, through buffers and inverters of the tree, stopping at gates
+proc clock_loads {net} {
+  set loads {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  return $loads
+}
+
+# Each gate goes to the middle of the registers it clocks, so that its subtree is short and the
+# wire above it carries one load. The placer left the range_cfar gate 1.7 mm from its registers.
+proc place_clock_gates {} {
+  set moved 0
+  foreach gate [clock_gate_insts] {
+    if {[$gate isFixed]} {
+      continue
+    }
+    set output [$gate findITerm GCLK]
+    set loads [clock_loads [$output getNet]]
+    if {[llength $loads] == 0} {
+      error "clock gates: [$gate getName] clocks nothing"
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      lassign [[$load getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {round($sum_x / [llength $loads])}]
+    set y [expr {round($sum_y / [llength $loads])}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    incr moved
+  }
+  puts "clock gates: $moved placed at the middle of their registers"
+  return $moved
+}
+
+# Insertion of each gate's registers and of the free ones, from the level's clock port
+proc report_clock_gates {file clock_port} {
+  set block [ord::get_db_block]
+  set out [open $file w]
+  puts $out [format "%-44s %6s %7s %7s %7s %7s" branch flops gate least mean most]
+  set root [[$block findBTerm $clock_port] getNet]
+  set rows {}
+  lappend rows [list free $root]
+  foreach gate [clock_gate_insts] {
+    lappend rows [list [$gate getName] [[$gate findITerm GCLK] getNet] $gate]
+  }
+  foreach row $rows {
+    lassign $row name net gate
+    set arrivals {}
+    foreach load [clock_loads $net] {
+      set inst [$load getInst]
+      if {[string match $::clock_gate_pattern [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set pin [get_pins "[$inst getName]/[[$load getMTerm] getName]"]
+      lappend arrivals [clock_arrival $pin]
+    }
+    if {[llength $arrivals] == 0} {
+      continue
+    }
+    set gate_arrival -
+    if {$gate ne ""} {
+      set gate_arrival [format %.3f [clock_arrival [get_pins "[$gate getName]/CLK"]]]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts $out [format "%-44s %6d %7s %7.3f %7.3f %7.3f" $name [llength $arrivals] $gate_arrival \
+      [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
+  }
+  close $out
+}
