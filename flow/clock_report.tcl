@@ -73,3 +73,59 @@ foreach clock [all_clocks] {
     [llength $flops] $least $mean $most [expr {$most - $least}] [llength $macros] $macro_range]
 }
 close $summary
+
+# Insertion of the registers behind each clock gate, and of those on no gate, by clock. The tree
+# is followed down from each gate's output through buffers and inverters.
+proc clock_leaves {pin} {
+  set leaves {}
+  set queue [list $pin]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue driver]
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+      set cell [get_name [get_lib_cells -of_objects [get_cells -of_objects $load]]]
+      if {[string match sg13g2_buf_* $cell] || [string match sg13g2_inv_* $cell]} {
+        lappend queue [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]
+      } else {
+        lappend leaves $load
+      }
+    }
+  }
+  return $leaves
+}
+
+set branches [open $reports/${level}_${corner}_gates.txt w]
+set gated {}
+foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ sg13g2_slgcp*"] {
+  set arrivals {}
+  foreach leaf [clock_leaves [get_pins -of_objects $gate -filter "direction == output"]] {
+    set cell [get_name [get_lib_cells -of_objects [get_cells -of_objects $leaf]]]
+    if {[string match sg13g2_slgcp* $cell] || [string match RM_IHPSG13_* $cell]} {
+      continue
+    }
+    dict set gated [get_full_name $leaf] 1
+    lappend arrivals [clock_arrival $leaf]
+  }
+  if {[llength $arrivals] > 0} {
+    set least [tcl::mathfunc::min {*}$arrivals]
+    set most [tcl::mathfunc::max {*}$arrivals]
+    puts $branches [format "%-9s %-5s %-44s %6d %7.3f %7.3f %7.3f %7.3f" $level $corner [get_full_name $gate] \
+      [llength $arrivals] $least [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $most [expr {$most - $least}]]
+  }
+}
+foreach clock [all_clocks] {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
+    if {[string match sg13g2_slgcp* $cell] || [string match RM_IHPSG13_* $cell] || [dict exists $gated [get_full_name $pin]]} {
+      continue
+    }
+    lappend arrivals [clock_arrival $pin]
+  }
+  if {[llength $arrivals] > 0} {
+    set least [tcl::mathfunc::min {*}$arrivals]
+    set most [tcl::mathfunc::max {*}$arrivals]
+    puts $branches [format "%-9s %-5s %-44s %6d %7.3f %7.3f %7.3f %7.3f" $level $corner "[get_name $clock] free" \
+      [llength $arrivals] $least [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $most [expr {$most - $least}]]
+  }
+}
+close $branches

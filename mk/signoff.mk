@@ -124,7 +124,8 @@ signoff:
 	  exit $$failed
 
 # Clock insertion and skew of both levels at every corner, from sign-off's final netlists and
-# parasitics: DET from its own aclk pin, the top with DET inside it from the chip's ports
+# parasitics: DET from its own aclk pin, the top with DET inside it from the chip's ports. The
+# registers behind each clock gate and those on no gate are also given apart (branches.txt).
 CLOCK_DIR     := $(FLOW_BUILD)/clocks
 CLOCK_CORNERS ?= slow typ fast
 CLOCK_SDC_hcfar_det := $(SDC_hcfar_det)
@@ -142,15 +143,20 @@ clock_session = echo "clocks of $(1) at $(2), log in $(CLOCK_DIR)/logs/$(1)_$(2)
 	CLOCK_DET_SPEF=$(SIGNOFF_OUT)/hcfar_det/parasitics/$(FLAT_SPEF_$(2)).spef CLOCK_SDC=$(CLOCK_SDC_$(1)) \
 	$(call layout,flow/clock_report.tcl,$(CLOCK_DIR)/logs/$(1)_$(2).log) > /dev/null 2>&1 \
 	  && test -s $(CLOCK_DIR)/reports/$(1)_$(2).txt || { tail -20 $(CLOCK_DIR)/logs/$(1)_$(2).log; exit 1; }; \
-	cat $(CLOCK_DIR)/reports/$(1)_$(2).txt >> $(CLOCK_DIR)/summary.txt;
+	cat $(CLOCK_DIR)/reports/$(1)_$(2).txt >> $(CLOCK_DIR)/summary.txt; \
+	cat $(CLOCK_DIR)/reports/$(1)_$(2)_gates.txt >> $(CLOCK_DIR)/branches.txt;
 
 clock-report:
 	@mkdir -p $(CLOCK_DIR)/logs
 	@for file in $(clock_inputs); do test -f $$file || { echo "clock report: $$file is missing" >&2; exit 1; }; done
 	@printf '%-9s %-5s %-5s %6s %7s %7s %7s %7s %6s %s\n' level corner clock flops least mean most skew macro_pins \
 	  range > $(CLOCK_DIR)/summary.txt
+	@printf '%-9s %-5s %-44s %6s %7s %7s %7s %7s\n' level corner branch flops least mean most skew \
+	  > $(CLOCK_DIR)/branches.txt
 	@$(foreach level,$(SIGNOFF_LEVELS),$(foreach corner,$(CLOCK_CORNERS),$(call clock_session,$(level),$(corner))))
 	@cat $(CLOCK_DIR)/summary.txt
+	@echo
+	@cat $(CLOCK_DIR)/branches.txt
 
 # The kit's extra DRC rules on each level's GDS, from the flow build in EXTRA_FLOW. The top's run
 # takes DET as a black box on DET's whole run (EXTRA_DET_REPORT), which must be of the same GDS.
