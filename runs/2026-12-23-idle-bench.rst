@@ -245,4 +245,4 @@ the whole ``make signoff`` with the four configurations in it. The Makefile read
 takes effect only when ``include mk/idle.mk`` is added to it, and the four
 configurations run in ``make signoff`` only when ``SIGNOFF_EXTRA`` names them.
 The bench offers each stack at full rate with both outputs always ready, and
-it checks no idle at the top with DET off, which item 4 of the release needs.
+it has no window at the top with DET off, which the strip's idle figure needs.
