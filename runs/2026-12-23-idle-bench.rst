@@ -241,8 +241,9 @@ Not done
 The bench did not run on the gated RTL, which was not on main. Its netlist
 simulations (sign-off's gatesim, from all ones and random starts) did not
 run, since the idle configurations run only power and ir, and neither did
-the whole ``make signoff`` with the four configurations in it. The Makefile reads each include by name, so ``mk/idle.mk``
-takes effect only when ``include mk/idle.mk`` is added to it, and the four
-configurations run in ``make signoff`` only when ``SIGNOFF_EXTRA`` names them.
+the whole ``make signoff`` with the four configurations in it. The Makefile
+reads each include by name, so ``mk/idle.mk`` takes effect only when
+``include mk/idle.mk`` is added to it, and the four configurations run in
+``make signoff`` only when ``SIGNOFF_EXTRA`` names them.
 The bench offers each stack at full rate with both outputs always ready, and
 it has no window at the top with DET off, which the strip's idle figure needs.
