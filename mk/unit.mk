@@ -2,7 +2,8 @@
 
 UNIT_DIR    ?= build/unit
 UNIT_JOBS   ?= 4
-UNIT_MBIST_FILES := rtl/hcfar_pkg.sv rtl/sram_512x64.sv rtl/sram_512x32.sv rtl/sram_2p_512x16.sv rtl/mbist.sv \
+UNIT_CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+UNIT_MBIST_FILES := rtl/hcfar_pkg.sv rtl/clock_gate.sv rtl/sram_512x64.sv rtl/sram_512x32.sv rtl/sram_2p_512x16.sv rtl/mbist.sv \
 	tb/hcfar_bist_schedule.sv tb/unit/mbist_tb.sv
 
 .PHONY: unit-mbist
@@ -12,7 +13,7 @@ unit-mbist:
 	@mkdir -p $(UNIT_DIR)/mbist
 	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD \
 	  -j $(UNIT_JOBS) --Mdir $(UNIT_DIR)/mbist --top-module mbist_tb -o mbist_tb \
-	  $(SRAM_MODELS) $(UNIT_MBIST_FILES) > $(UNIT_DIR)/mbist/build.log 2>&1 \
+	  $(UNIT_CELL_MODELS) $(SRAM_MODELS) $(UNIT_MBIST_FILES) > $(UNIT_DIR)/mbist/build.log 2>&1 \
 	  || { tail -20 $(UNIT_DIR)/mbist/build.log; exit 1; }
 	@$(UNIT_DIR)/mbist/mbist_tb +verilator+seed+1 > $(UNIT_DIR)/mbist/run.log 2>&1; status=$$?; \
 	  grep -vE "^(- |$$)" $(UNIT_DIR)/mbist/run.log | tail -40; \

@@ -615,3 +615,36 @@ def bist_signature(commands):
             feedback = ((signature >> 15) ^ (command >> i)) & 1
             signature = ((signature << 1) & 0xFFFF) ^ (0x1021 if feedback else 0)
     return signature
+
+
+def bist_wrapper_pins(commands, two_port=False):
+    """Words at a wrapper's BIST pins for each operation after the last clear, as the wrapper registers them."""
+    words = []
+    for command in commands:
+        if command & BC_CLEAR:
+            words = []
+            continue
+        write = (command & BC_WE) != 0
+        read_a = (command & BC_RE) != 0
+        read_b = (command & BC_RE_B) != 0
+        if two_port:
+            a_men, a_ren, b_men = write or read_a, read_a, read_b
+        else:
+            a_men, a_ren, b_men = write or read_a or read_b, read_a or read_b, False
+        if not (a_men or b_men):
+            continue
+        address = (command >> BC_ADDR_SHIFT) & (BIST_WORDS - 1)
+        value = (command >> BC_VALUE_SHIFT) & 1
+        checker = (command >> BC_CHECKER_SHIFT) & 1
+        even = value ^ (checker & address & 1)
+        odd = value ^ (checker & ~address & 1)
+        words.append((command & BC_EN) | a_men << 1 | write << 2 | a_ren << 3 | b_men << 4
+                     | even << 5 | odd << 6 | address << 7)
+    return words
+
+
+def bist_wrapper_signature(two_port=False, commands=None):
+    """Signature that a wrapper holds after one group's commands (one whole march unless given)."""
+    if commands is None:
+        commands = bist_group_commands()
+    return bist_signature(bist_wrapper_pins(commands, two_port))

@@ -247,3 +247,25 @@ def test_bist_signature_in_rtl():
     assert int(found.group(1), 16) == m.bist_signature(commands)
     assert m.bist_signature(commands[:-1]) != m.bist_signature(commands)
     assert m.bist_signature(commands + commands) != m.bist_signature(commands)
+
+
+@pytest.mark.parametrize("name, two_port", [("BIST_WRAPPER_SIGNATURE", False), ("BIST_WRAPPER_SIGNATURE_2P", True)])
+def test_bist_wrapper_signature_in_rtl(name, two_port):
+    """Each wrapper constant is the model's for one whole march, and differs for a cut, doubled or missing one."""
+    package = (pathlib.Path(__file__).resolve().parent.parent / "rtl" / "hcfar_pkg.sv").read_text()
+    found = re.search(name + r" = 16'h([0-9A-Fa-f]{4});", package)
+    assert found, f"{name} not found in rtl/hcfar_pkg.sv"
+    commands = m.bist_group_commands()
+    expected = m.bist_wrapper_signature(two_port)
+    assert int(found.group(1), 16) == expected
+    assert len(m.bist_wrapper_pins(commands, two_port)) == 2 * 10 * m.BIST_WORDS
+    assert m.bist_wrapper_signature(two_port, commands[:-m.BIST_DRAIN_COMMANDS - 1]) != expected
+    assert m.bist_wrapper_signature(two_port, commands + commands[1:]) != expected
+    assert expected != 0
+
+
+def test_bist_wrapper_signatures_differ():
+    """The last element reads port B of the two-port table, so its wrapper has a signature of its own."""
+    assert m.bist_wrapper_signature(False) != m.bist_wrapper_signature(True)
+    pins = m.bist_wrapper_pins(m.bist_group_commands(), two_port=True)
+    assert sum(1 for word in pins if word & 0x10) == 2 * m.BIST_WORDS

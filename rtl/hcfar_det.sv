@@ -197,6 +197,7 @@ module hcfar_det
     lb_tile u_tile (
       .clk             (aclk),
       .rst_n           (rst_n),
+      .scan_en         (scan_en),
       .step_valid      (step_valid),
       .step_index      (step_index),
       .step_x          (step_x),
@@ -338,6 +339,7 @@ module hcfar_det
   labeler u_labeler (
     .clk             (aclk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .range_step      (range_step),
     .stack_cut       (stack_cut),
     .cut_frame_error (frame_error_cur),
@@ -375,6 +377,7 @@ module hcfar_det
   object_stats u_object_stats (
     .clk         (aclk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .op_valid    (op_valid),
     .op_ready    (op_ready),
     .op_new      (op_new),

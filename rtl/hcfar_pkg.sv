@@ -91,4 +91,18 @@ package hcfar_pkg;
     return next;
   endfunction
 
+  // Signature of the operations at a wrapper's BIST pins. Each cycle with an
+  // operation at the pins folds the word below through bist_signature_step, and
+  // the clear command sets it to zero. BIST_WRAPPER_SIGNATURE is that of one
+  // whole march at a single-port wrapper, BIST_WRAPPER_SIGNATURE_2P at the
+  // two-port one (model/hcfar_model.py, bist_wrapper_signature).
+  localparam logic [BIST_SIGNATURE_W-1:0] BIST_WRAPPER_SIGNATURE = 16'h3143;
+  localparam logic [BIST_SIGNATURE_W-1:0] BIST_WRAPPER_SIGNATURE_2P = 16'hF6DD;
+
+  function automatic logic [BIST_CMD_W-1:0] bist_pins_word(input logic en, input logic a_men, input logic a_wen,
+                                                           input logic a_ren, input logic b_men, input logic even,
+                                                           input logic odd, input logic [BIST_ADDR_W-1:0] addr);
+    return {addr, odd, even, b_men, a_ren, a_wen, a_men, en};
+  endfunction
+
 endpackage

@@ -12,6 +12,7 @@ module labeler
   // the assertions' disable iff reads the reset on the clock as well
   /* verilator lint_off SYNCASYNCNET */
   input  logic                    rst_n,
+  input  logic                    scan_en,
   /* verilator lint_on SYNCASYNCNET */
 
   // configuration and control
@@ -396,6 +397,8 @@ module labeler
 
   sram_2p_512x16 u_parent (
     .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .a_men     (pa_ren),
     .a_wen     (1'b0),
     .a_ren     (pa_ren),
@@ -531,6 +534,8 @@ module labeler
 
   sram_512x32 u_label_store (
     .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .men       (ls_men),
     .wen       (ls_wen),
     .ren       (ls_men & ~ls_wen),

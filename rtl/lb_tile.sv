@@ -15,6 +15,7 @@ module lb_tile
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // steps from voxel_in
   input  logic step_valid,
@@ -111,6 +112,8 @@ module lb_tile
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
     sram_512x64 u_sram (
       .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
       .men(mem_en),
       .wen(mem_wen),
       .ren(mem_ren),

@@ -10,6 +10,7 @@ module object_stats
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // statistics operations
   input  logic                  op_valid,
@@ -392,6 +393,8 @@ module object_stats
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
     sram_512x64 u_stats (
       .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .men       (st_men),
       .wen       (st_wen),
       .ren       (st_men & ~st_wen),

@@ -4,11 +4,14 @@
 // writes and BC_RE reads go through port A, BC_RE_B reads go through port B,
 // and the read register of the port that was read is compared three cycles
 // after the command. Port B's functional accesses are ignored during BIST
-// like port A's.
+// like port A's. The signature folds both ports' operations, so it has a
+// value of its own.
 module sram_2p_512x16
   import hcfar_pkg::*;
 (
   input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  a_men,
   input  logic                  a_wen,
   input  logic                  a_ren,
@@ -32,24 +35,72 @@ module sram_2p_512x16
   logic [WIDTH-1:0] macro_a_dout;
   logic [WIDTH-1:0] macro_b_dout;
 
+  // clock gates
+  // One read gate serves both read registers, since a port's output changes
+  // only after its own read and the other port's register reloads its value.
+  logic read_issued;
+  logic bist_active;
+  logic read_clk;
+  logic bist_clk;
+  logic bist_en;
+  logic bist_a_ren;
+  logic bist_b_men;
+  logic check_macro;
+  logic check_read;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_issued <= 1'b0;
+    end else begin
+      read_issued <= (a_men & a_ren) | (b_men & b_ren) | bist_a_ren | bist_b_men;
+    end
+  end
+
+  assign bist_active = bist_cmd[BC_EN] | bist_en | check_macro | check_read;
+
+  clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (read_issued),
+    .test_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  clock_gate u_bist_gate (
+    .clk     (clk),
+    .en      (bist_active),
+    .test_en (scan_en),
+    .gclk    (bist_clk)
+  );
+
   // BIST command registers
-  logic       bist_en;
+  // Operation pins and the clear are reset as in sram_512x64; address and
+  // pattern are not.
   logic       bist_a_men;
   logic       bist_a_wen;
-  logic       bist_a_ren;
-  logic       bist_b_men;
   logic       bist_clear;
   logic [8:0] bist_addr;
   logic       bist_even;
   logic       bist_odd;
 
-  always_ff @(posedge clk) begin
-    bist_en <= bist_cmd[BC_EN];
-    bist_a_men <= bist_cmd[BC_WE] | bist_cmd[BC_RE];
-    bist_a_wen <= bist_cmd[BC_WE];
-    bist_a_ren <= bist_cmd[BC_RE];
-    bist_b_men <= bist_cmd[BC_RE_B];
-    bist_clear <= bist_cmd[BC_CLEAR];
+  always_ff @(posedge bist_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en <= 1'b0;
+      bist_a_men <= 1'b0;
+      bist_a_wen <= 1'b0;
+      bist_a_ren <= 1'b0;
+      bist_b_men <= 1'b0;
+      bist_clear <= 1'b0;
+    end else begin
+      bist_en <= bist_cmd[BC_EN];
+      bist_a_men <= bist_cmd[BC_WE] | bist_cmd[BC_RE];
+      bist_a_wen <= bist_cmd[BC_WE];
+      bist_a_ren <= bist_cmd[BC_RE];
+      bist_b_men <= bist_cmd[BC_RE_B];
+      bist_clear <= bist_cmd[BC_CLEAR];
+    end
+  end
+
+  always_ff @(posedge bist_clk) begin
     bist_addr <= bist_cmd[BC_ADDR +: BIST_ADDR_W];
     bist_even <= bist_cmd[BC_VALUE] ^ (bist_cmd[BC_CHECKER] & bist_cmd[BC_ADDR]);
     bist_odd <= bist_cmd[BC_VALUE] ^ (bist_cmd[BC_CHECKER] & ~bist_cmd[BC_ADDR]);
@@ -93,14 +144,12 @@ module sram_2p_512x16
   );
 
   // read registers next to the macro
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     a_dout <= macro_a_dout;
     b_dout <= macro_b_dout;
   end
 
   // expected pattern follows the read to the read register
-  logic check_macro;
-  logic check_read;
   logic port_b_macro;
   logic port_b_read;
   logic expect_even_macro;
@@ -108,9 +157,17 @@ module sram_2p_512x16
   logic expect_even_read;
   logic expect_odd_read;
 
-  always_ff @(posedge clk) begin
-    check_macro <= bist_en & (bist_a_ren | bist_b_men);
-    check_read <= check_macro;
+  always_ff @(posedge bist_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_macro <= 1'b0;
+      check_read <= 1'b0;
+    end else begin
+      check_macro <= bist_en & (bist_a_ren | bist_b_men);
+      check_read <= check_macro;
+    end
+  end
+
+  always_ff @(posedge bist_clk) begin
     port_b_macro <= bist_b_men;
     port_b_read <= port_b_macro;
     expect_even_macro <= bist_even;
@@ -122,16 +179,35 @@ module sram_2p_512x16
   // compare at the read register of the port that was read
   logic [WIDTH-1:0] read_data;
   logic             mismatch;
+  logic             sticky_fail;
 
   assign read_data = port_b_read ? b_dout : a_dout;
   assign mismatch = |(read_data ^ {(WIDTH / 2){expect_odd_read, expect_even_read}});
 
-  always_ff @(posedge clk) begin
-    if (bist_clear) begin
-      bist_fail <= 1'b0;
+  always_ff @(posedge bist_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sticky_fail <= 1'b0;
+    end else if (bist_clear) begin
+      sticky_fail <= 1'b0;
     end else if (check_read && mismatch) begin
-      bist_fail <= 1'b1;
+      sticky_fail <= 1'b1;
     end
   end
+
+  // signature of the operations at both ports' BIST pins
+  logic [BIST_SIGNATURE_W-1:0] signature;
+
+  always_ff @(posedge bist_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      signature <= '0;
+    end else if (bist_clear) begin
+      signature <= '0;
+    end else if (bist_a_men | bist_b_men) begin
+      signature <= bist_signature_step(signature, bist_pins_word(bist_en, bist_a_men, bist_a_wen, bist_a_ren,
+                                                                 bist_b_men, bist_even, bist_odd, bist_addr));
+    end
+  end
+
+  assign bist_fail = sticky_fail | (signature != BIST_WRAPPER_SIGNATURE_2P);
 
 endmodule

@@ -50,6 +50,8 @@ module mbist_tb;
         logic [63:0] dout;
         sram_512x64 u_sram (
           .clk       (clk),
+          .rst_n     (rst_n),
+          .scan_en   (1'b0),
           .men       (1'b0),
           .wen       (1'b0),
           .ren       (1'b0),
@@ -72,6 +74,8 @@ module mbist_tb;
 
     sram_512x32 u_label_store (
       .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (1'b0),
       .men       (1'b1),
       .wen       (1'b1),
       .ren       (1'b0),
@@ -85,6 +89,8 @@ module mbist_tb;
 
     sram_2p_512x16 u_parent (
       .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (1'b0),
       .a_men     (1'b0),
       .a_wen     (1'b0),
       .a_ren     (1'b0),
@@ -110,6 +116,8 @@ module mbist_tb;
       logic [63:0] dout;
       sram_512x64 u_stats (
         .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (1'b0),
         .men       (1'b0),
         .wen       (1'b0),
         .ren       (1'b0),
