@@ -3,19 +3,41 @@
 UNIT_DIR    ?= build/unit
 UNIT_JOBS   ?= 4
 UNIT_CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
-UNIT_MBIST_FILES := rtl/hcfar_pkg.sv rtl/clock_gate.sv rtl/sram_512x64.sv rtl/sram_512x32.sv rtl/sram_2p_512x16.sv rtl/mbist.sv \
-	tb/hcfar_bist_schedule.sv tb/unit/mbist_tb.sv
+UNIT_MBIST_RTL   := rtl/hcfar_pkg.sv rtl/clock_gate.sv rtl/sram_512x64.sv rtl/sram_512x32.sv rtl/sram_2p_512x16.sv \
+	rtl/mbist.sv
 
 .PHONY: unit-mbist
 
-# The bench passes only when its last line says so and the simulator exits 0.
+# The bench passes only when its last line says so and the simulator exits 0. Flops start at
+# random values. It is built twice: with the schedule checker bound in, and with CUT_WRAPPERS,
+# whose runs leave a wrapper without its march, which the checker would stop at.
+# $(call unit_mbist,NAME,DEFINES,FILES)
+define unit_mbist
+	@mkdir -p $(UNIT_DIR)/$(1)
+	@verilator --binary --timing --x-initial unique --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -j $(UNIT_JOBS) --Mdir $(UNIT_DIR)/$(1) --top-module mbist_tb -o mbist_tb $(2) \
+	  $(UNIT_CELL_MODELS) $(SRAM_MODELS) $(UNIT_MBIST_RTL) $(3) tb/unit/mbist_tb.sv > $(UNIT_DIR)/$(1)/build.log 2>&1 \
+	  || { tail -20 $(UNIT_DIR)/$(1)/build.log; exit 1; }
+	@$(UNIT_DIR)/$(1)/mbist_tb +verilator+seed+1 +verilator+rand+reset+2 > $(UNIT_DIR)/$(1)/run.log 2>&1; status=$$?; \
+	  grep -vE "^(- |$$)" $(UNIT_DIR)/$(1)/run.log | tail -40; \
+	  [ $$status -eq 0 ] && [ "$$(grep -vE '^(- |$$)' $(UNIT_DIR)/$(1)/run.log | tail -1)" = "BENCH PASS" ] \
+	  || { echo "unit-mbist: failed, log in $(UNIT_DIR)/$(1)/run.log" >&2; exit 1; }
+endef
+
 unit-mbist:
-	@mkdir -p $(UNIT_DIR)/mbist
-	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD \
-	  -j $(UNIT_JOBS) --Mdir $(UNIT_DIR)/mbist --top-module mbist_tb -o mbist_tb \
-	  $(UNIT_CELL_MODELS) $(SRAM_MODELS) $(UNIT_MBIST_FILES) > $(UNIT_DIR)/mbist/build.log 2>&1 \
-	  || { tail -20 $(UNIT_DIR)/mbist/build.log; exit 1; }
-	@$(UNIT_DIR)/mbist/mbist_tb +verilator+seed+1 > $(UNIT_DIR)/mbist/run.log 2>&1; status=$$?; \
-	  grep -vE "^(- |$$)" $(UNIT_DIR)/mbist/run.log | tail -40; \
-	  [ $$status -eq 0 ] && [ "$$(grep -vE '^(- |$$)' $(UNIT_DIR)/mbist/run.log | tail -1)" = "BENCH PASS" ] \
-	  || { echo "unit-mbist: failed, log in $(UNIT_DIR)/mbist/run.log" >&2; exit 1; }
+	$(call unit_mbist,mbist,,tb/hcfar_bist_schedule.sv)
+	$(call unit_mbist,mbist_cut,+define+CUT_WRAPPERS,)
+
+# Copies of the RTL with BIST wrappers cut off, each on the locked BIST fault bench: the
+# clean copy passes, group 0's wrappers with their BIST gates held closed and the label
+# store cut from its bus fail, and release 2.0's RTL with the same cut passes
+BIST_CUT_DIR     ?= build/bist_cut
+BIST_CUT_RELEASE ?= 2b8b2fc
+
+.PHONY: bist-cut-copies
+
+bist-cut-copies:
+	@$(PYTHON) scripts/bist_cut_copies.py --out $(BIST_CUT_DIR) --jobs $(UNIT_JOBS) \
+	  --copy clean:none:pass --copy gates_closed:gates_closed:fail \
+	  --copy label_store_cut:label_store_cut:fail \
+	  --copy release_2.0_label_store_cut@$(BIST_CUT_RELEASE):label_store_cut:pass

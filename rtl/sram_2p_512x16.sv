@@ -208,6 +208,6 @@ module sram_2p_512x16
     end
   end
 
-  assign bist_fail = sticky_fail | (signature != BIST_WRAPPER_SIGNATURE_2P);
+  assign bist_fail = sticky_fail | !bist_en | (signature != BIST_WRAPPER_SIGNATURE_2P);
 
 endmodule

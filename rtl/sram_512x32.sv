@@ -168,6 +168,6 @@ module sram_512x32
     end
   end
 
-  assign bist_fail = sticky_fail | (signature != BIST_WRAPPER_SIGNATURE);
+  assign bist_fail = sticky_fail | !bist_en | (signature != BIST_WRAPPER_SIGNATURE);
 
 endmodule

@@ -6,9 +6,9 @@
 // and is compared there. Pattern bit i at address a is
 // VALUE ^ (CHECKER & (i[0] ^ a[0])), so only the even and odd bit values are
 // registered. BC_RE and BC_RE_B both read the single port. Every operation at
-// the BIST pins is folded into a signature, and bist_fail is the sticky
-// compare fail or a signature other than one whole march's, so a wrapper that
-// never saw its group's march fails as well.
+// the BIST pins is folded into a signature, and bist_fail is raised by a
+// compare fail, by a signature other than one whole march's, or outside BIST
+// mode, so a wrapper that never saw its group's march fails as well.
 module sram_512x64
   import hcfar_pkg::*;
 (
@@ -178,6 +178,9 @@ module sram_512x64
     end
   end
 
-  assign bist_fail = sticky_fail | (signature != BIST_WRAPPER_SIGNATURE);
+  // mbist takes the result while the group's bus still carries drain
+  // commands. A wrapper that is not in BIST mode then has missed the run, and
+  // its signature may be a whole march left from an earlier one.
+  assign bist_fail = sticky_fail | !bist_en | (signature != BIST_WRAPPER_SIGNATURE);
 
 endmodule

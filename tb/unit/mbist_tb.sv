@@ -12,7 +12,7 @@ module mbist_tb;
   localparam logic [BIST_MACROS-1:0] SPEC_GROUP [3] = '{18'h00E07, 18'h001F8, 18'h3F000};
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic start = 1'b0;
 
   logic [BIST_GROUPS-1:0][BIST_CMD_W-1:0] bist_cmd;
@@ -28,6 +28,11 @@ module mbist_tb;
 
   always #(PERIOD_NS / 2.0) clk = ~clk;
 
+  // Flops start at random values, and the reset falls after time 0, so every
+  // asynchronous reset sees its edge before the first clock.
+  initial
+    #1 rst_n = 1'b0;
+
   always @(posedge clk)
     cycle <= cycle + 1;
 
@@ -41,6 +46,10 @@ module mbist_tb;
     .pass      (pass),
     .fail      (fail)
   );
+
+  // macros whose BIST operation pins are up, and wrappers cut from their bus
+  logic [BIST_MACROS-1:0] bist_selected;
+  logic [BIST_MACROS-1:0] bus_cut = '0;
 
   // The wrappers stand under the instance names of hcfar_det, so that the
   // schedule checker bound into the memory models finds each fail bit.
@@ -59,9 +68,10 @@ module mbist_tb;
           .din       (64'd0),
           .bm        (64'd0),
           .dout      (dout),
-          .bist_cmd  (bist_cmd[BIST_TILE_GROUP[t]]),
+          .bist_cmd  (bus_cut[3 * t + m] ? '0 : bist_cmd[BIST_TILE_GROUP[t]]),
           .bist_fail (bist_fail[3 * t + m])
         );
+        assign bist_selected[3 * t + m] = u_sram.u_macro.A_BIST_EN | u_sram.u_macro.A_BIST_MEN;
       end
     end
   end
@@ -83,7 +93,7 @@ module mbist_tb;
       .din       (32'hffff_ffff),
       .bm        (32'hffff_ffff),
       .dout      (label_dout),
-      .bist_cmd  (bist_cmd[BIST_LABELER_GROUP]),
+      .bist_cmd  (bus_cut[12] ? '0 : bist_cmd[BIST_LABELER_GROUP]),
       .bist_fail (bist_fail[12])
     );
 
@@ -105,9 +115,13 @@ module mbist_tb;
       .b_din     (16'hffff),
       .b_bm      (16'hffff),
       .b_dout    (parent_b_dout),
-      .bist_cmd  (bist_cmd[BIST_LABELER_GROUP]),
+      .bist_cmd  (bus_cut[13] ? '0 : bist_cmd[BIST_LABELER_GROUP]),
       .bist_fail (bist_fail[13])
     );
+
+    assign bist_selected[12] = u_label_store.u_macro.A_BIST_EN | u_label_store.u_macro.A_BIST_MEN;
+    assign bist_selected[13] = u_parent.u_macro.A_BIST_EN | u_parent.u_macro.A_BIST_MEN |
+                               u_parent.u_macro.B_BIST_EN | u_parent.u_macro.B_BIST_MEN;
   end
 
   // statistics macros
@@ -125,9 +139,10 @@ module mbist_tb;
         .din       (64'd0),
         .bm        (64'd0),
         .dout      (dout),
-        .bist_cmd  (bist_cmd[BIST_STATISTICS_GROUP]),
+        .bist_cmd  (bus_cut[14 + k] ? '0 : bist_cmd[BIST_STATISTICS_GROUP]),
         .bist_fail (bist_fail[14 + k])
       );
+      assign bist_selected[14 + k] = u_stats.u_macro.A_BIST_EN | u_stats.u_macro.A_BIST_MEN;
     end
   end
 
@@ -189,12 +204,14 @@ module mbist_tb;
     check(done === 1'b0 && fail === expected && pass === (expected == '0),
           $sformatf("%s: done %b fail %05h a cycle later", name, done, fail));
 
+`ifndef CUT_WRAPPERS
     // group windows as the schedule checker saw them at the pins
     for (int g = 1; g < BIST_GROUPS; g++)
       check(hcfar_bist_schedule_pkg::start_ns[g] - hcfar_bist_schedule_pkg::start_ns[g - 1] > (GROUP_CYCLES - 0.5) * period_ns
             && hcfar_bist_schedule_pkg::start_ns[g] - hcfar_bist_schedule_pkg::start_ns[g - 1] < (GROUP_CYCLES + 0.5) * period_ns,
             $sformatf("%s: group %0d's first operation %0.3f ns after group %0d's", name, g,
                       hcfar_bist_schedule_pkg::start_ns[g] - hcfar_bist_schedule_pkg::start_ns[g - 1], g - 1));
+`endif
     $display("%s: fail %05h pass %b, done %0d cycles after the start", name, fail, pass, RUN_CYCLES);
   endtask
 
@@ -246,12 +263,18 @@ module mbist_tb;
     @(negedge clk);
     start = 1'b0;
     repeat (after_cycles) @(negedge clk);
+`ifndef CUT_WRAPPERS
     hcfar_bist_schedule_pkg::cut_allowed = 1'b1;
+`endif
     rst_n = 1'b0;
-    repeat (3) @(negedge clk);
+    @(negedge clk);
+    check(bist_selected === '0, $sformatf("%s: BIST pins of macros %05h up in reset", name, bist_selected));
+    repeat (2) @(negedge clk);
     rst_n = 1'b1;
     reset_cycle = cycle;
+`ifndef CUT_WRAPPERS
     hcfar_bist_schedule_pkg::restart();
+`endif
     done_seen = 1'b0;
     repeat (RUN_CYCLES + 100) begin
       @(negedge clk);
@@ -260,6 +283,23 @@ module mbist_tb;
     check(!done_seen, $sformatf("%s: done after the reset", name));
     check(bist_cmd === '0, $sformatf("%s: commands %h after the reset", name, bist_cmd));
     $display("%s: no done in the %0d cycles after the reset", name, cycle - reset_cycle);
+  endtask
+
+  // A wrapper cut from its bus, or behind a BIST gate held closed, sees no
+  // march while the bus signature matches, so only its own signature fails it.
+  task automatic run_with_cut_wrapper(input string name, input int macro);
+    case (macro)
+      6, 12: bus_cut[macro] = 1'b1;
+      9: force g_tile[3].u_tile.g_macro[0].u_sram.bist_active = 1'b0;
+      13: force u_labeler.u_parent.bist_active = 1'b0;
+      15: force u_object_stats.g_macro[1].u_stats.bist_active = 1'b0;
+      default: $fatal(1, "no cut for macro %0d", macro);
+    endcase
+    run_bist(name, BIST_MACROS'(1) << macro);
+    bus_cut = '0;
+    release g_tile[3].u_tile.g_macro[0].u_sram.bist_active;
+    release u_labeler.u_parent.bist_active;
+    release u_object_stats.g_macro[1].u_stats.bist_active;
   endtask
 
   initial begin
@@ -276,11 +316,25 @@ module mbist_tb;
     period_ns = $realtime - period_ns;
 
     repeat (3) @(negedge clk);
+    check(bist_selected === '0, $sformatf("BIST pins of macros %05h up after power-up", bist_selected));
     rst_n = 1'b1;
     repeat (3) @(negedge clk);
 
     run_bist("clean", '0);
 
+`ifdef CUT_WRAPPERS
+    // Wrappers that never see their march, each after a passing run, so a
+    // signature left from that run must not pass them. The schedule checker
+    // stays out of this build, since it rightly stops at a missing window.
+    run_with_cut_wrapper("tile 2 macro 0 cut from its bus", 6);
+    run_with_cut_wrapper("tile 3 macro 0 with its BIST gate closed", 9);
+    run_with_cut_wrapper("label store cut from its bus", 12);
+    run_with_cut_wrapper("parent table with its BIST gate closed", 13);
+    run_with_cut_wrapper("statistics macro 1 with its BIST gate closed", 15);
+    run_bist("clean after the cut wrappers", '0);
+    reset_in_run("reset in group 1", GROUP_CYCLES + 3000);
+    run_with_cut_wrapper("label store cut from its bus after a reset", 12);
+`else
     // one stuck read bit in a macro of each group
     force g_tile[3].u_tile.g_macro[1].u_sram.u_macro.A_DOUT[5] = 1'b1;
     run_bist("tile 3 macro 1 bit 5 stuck at 1", 18'h00400);
@@ -325,6 +379,7 @@ module mbist_tb;
     run_bist("clean after a reset in group 1's drain", '0);
     reset_in_run("reset in group 2", 2 * GROUP_CYCLES + 7000);
     run_bist("clean again", '0);
+`endif
 
     $display("%0d checks, %0d failed", checks, errors);
     if (errors != 0)
