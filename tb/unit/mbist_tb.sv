@@ -29,9 +29,12 @@ module mbist_tb;
   always #(PERIOD_NS / 2.0) clk = ~clk;
 
   // Flops start at random values, and the reset falls after time 0, so every
-  // asynchronous reset sees its edge before the first clock.
-  initial
+  // asynchronous reset sees its edge before the first clock. The macros' BIST
+  // operation pins must be down at once, not only after a clock edge.
+  initial begin
     #1 rst_n = 1'b0;
+    #1 check(bist_selected === '0, $sformatf("BIST pins of macros %05h up in reset before any clock edge", bist_selected));
+  end
 
   always @(posedge clk)
     cycle <= cycle + 1;
