@@ -28,16 +28,18 @@ unit-mbist:
 	$(call unit_mbist,mbist,,tb/hcfar_bist_schedule.sv)
 	$(call unit_mbist,mbist_cut,+define+CUT_WRAPPERS,)
 
-# Copies of the RTL with BIST wrappers cut off, each on the locked BIST fault bench: the
-# clean copy passes, group 0's wrappers with their BIST gates held closed and the label
-# store cut from its bus fail, and release 2.0's RTL with the same cut passes
+# Copies of the RTL with BIST wrappers cut off, each on the locked BIST fault bench, two-state
+# in Verilator as sign-off runs it: the clean copy passes, group 0's wrappers with their BIST
+# gates held closed and the label store cut from its bus fail, and release 2.0's RTL with the
+# same cut passes. A copy is NAME[@COMMIT]:CUT:EXPECT.
 BIST_CUT_DIR     ?= build/bist_cut
 BIST_CUT_RELEASE ?= 2b8b2fc
+BIST_CUT_FAULTS  ?= none
+BIST_CUT_COPIES  ?= clean:none:pass gates_closed:gates_closed:fail label_store_cut:label_store_cut:fail \
+	release_2.0_label_store_cut@$(BIST_CUT_RELEASE):label_store_cut:pass
 
 .PHONY: bist-cut-copies
 
 bist-cut-copies:
 	@$(PYTHON) scripts/bist_cut_copies.py --out $(BIST_CUT_DIR) --jobs $(UNIT_JOBS) \
-	  --copy clean:none:pass --copy gates_closed:gates_closed:fail \
-	  --copy label_store_cut:label_store_cut:fail \
-	  --copy release_2.0_label_store_cut@$(BIST_CUT_RELEASE):label_store_cut:pass
+	  $(addprefix --copy ,$(BIST_CUT_COPIES)) $(addprefix --fault ,$(BIST_CUT_FAULTS))
