@@ -8,25 +8,26 @@ UNIT_MBIST_RTL   := rtl/hcfar_pkg.sv rtl/clock_gate.sv rtl/sram_512x64.sv rtl/sr
 
 .PHONY: unit-mbist
 
-# The bench passes only when its last line says so and the simulator exits 0. Flops start at
-# random values. It is built twice: with the schedule checker bound in, and with CUT_WRAPPERS,
-# whose runs leave a wrapper without its march, which the checker would stop at.
-# $(call unit_mbist,NAME,DEFINES,FILES)
+# The bench passes only when its last line says so and the simulator exits 0. It is built
+# twice: with the schedule checker bound in and every flop starting at 1, so that a flop that
+# should be reset shows, and with CUT_WRAPPERS and flops at random values, whose runs leave a
+# wrapper without its march, which the checker would stop at.
+# $(call unit_mbist,NAME,DEFINES,FILES,START)
 define unit_mbist
 	@mkdir -p $(UNIT_DIR)/$(1)
 	@verilator --binary --timing --x-initial unique --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
 	  -Wno-TIMESCALEMOD -j $(UNIT_JOBS) --Mdir $(UNIT_DIR)/$(1) --top-module mbist_tb -o mbist_tb $(2) \
 	  $(UNIT_CELL_MODELS) $(SRAM_MODELS) $(UNIT_MBIST_RTL) $(3) tb/unit/mbist_tb.sv > $(UNIT_DIR)/$(1)/build.log 2>&1 \
 	  || { tail -20 $(UNIT_DIR)/$(1)/build.log; exit 1; }
-	@$(UNIT_DIR)/$(1)/mbist_tb +verilator+seed+1 +verilator+rand+reset+2 > $(UNIT_DIR)/$(1)/run.log 2>&1; status=$$?; \
+	@$(UNIT_DIR)/$(1)/mbist_tb +verilator+seed+1 +verilator+rand+reset+$(4) > $(UNIT_DIR)/$(1)/run.log 2>&1; status=$$?; \
 	  grep -vE "^(- |$$)" $(UNIT_DIR)/$(1)/run.log | tail -40; \
 	  [ $$status -eq 0 ] && [ "$$(grep -vE '^(- |$$)' $(UNIT_DIR)/$(1)/run.log | tail -1)" = "BENCH PASS" ] \
 	  || { echo "unit-mbist: failed, log in $(UNIT_DIR)/$(1)/run.log" >&2; exit 1; }
 endef
 
 unit-mbist:
-	$(call unit_mbist,mbist,,tb/hcfar_bist_schedule.sv)
-	$(call unit_mbist,mbist_cut,+define+CUT_WRAPPERS,)
+	$(call unit_mbist,mbist,,tb/hcfar_bist_schedule.sv,1)
+	$(call unit_mbist,mbist_cut,+define+CUT_WRAPPERS,,2)
 
 # Copies of the RTL with BIST wrappers cut off, each on the locked BIST fault bench, two-state
 # in Verilator as sign-off runs it: the clean copy passes, group 0's wrappers with their BIST

@@ -28,12 +28,14 @@ module mbist_tb;
 
   always #(PERIOD_NS / 2.0) clk = ~clk;
 
-  // Flops start at random values, and the reset falls after time 0, so every
+  // Flops start at 1 or at random values, and the reset falls after time 0, so every
   // asynchronous reset sees its edge before the first clock. The macros' BIST
-  // operation pins must be down at once, not only after a clock edge.
+  // operation pins must be down at once, not only after a clock edge, and so
+  // must every wrapper flag that a gate's enable or the first open edge reads.
   initial begin
     #1 rst_n = 1'b0;
     #1 check(bist_selected === '0, $sformatf("BIST pins of macros %05h up in reset before any clock edge", bist_selected));
+    check(wrapper_flags === '0, $sformatf("wrapper flags of macros %05h set in reset before any clock edge", wrapper_flags));
   end
 
   always @(posedge clk)
@@ -52,6 +54,7 @@ module mbist_tb;
 
   // macros whose BIST operation pins are up, and wrappers cut from their bus
   logic [BIST_MACROS-1:0] bist_selected;
+  logic [BIST_MACROS-1:0] wrapper_flags;
   logic [BIST_MACROS-1:0] bus_cut = '0;
 
   // The wrappers stand under the instance names of hcfar_det, so that the
@@ -75,6 +78,8 @@ module mbist_tb;
           .bist_fail (bist_fail[3 * t + m])
         );
         assign bist_selected[3 * t + m] = u_sram.u_macro.A_BIST_EN | u_sram.u_macro.A_BIST_MEN;
+        assign wrapper_flags[3 * t + m] = u_sram.bist_clear | u_sram.check_macro | u_sram.check_read |
+                                          u_sram.sticky_fail | u_sram.read_issued | (|u_sram.signature);
       end
     end
   end
@@ -125,6 +130,10 @@ module mbist_tb;
     assign bist_selected[12] = u_label_store.u_macro.A_BIST_EN | u_label_store.u_macro.A_BIST_MEN;
     assign bist_selected[13] = u_parent.u_macro.A_BIST_EN | u_parent.u_macro.A_BIST_MEN |
                                u_parent.u_macro.B_BIST_EN | u_parent.u_macro.B_BIST_MEN;
+    assign wrapper_flags[12] = u_label_store.bist_clear | u_label_store.check_macro | u_label_store.check_read |
+                               u_label_store.sticky_fail | u_label_store.read_issued | (|u_label_store.signature);
+    assign wrapper_flags[13] = u_parent.bist_clear | u_parent.check_macro | u_parent.check_read |
+                               u_parent.sticky_fail | u_parent.read_issued | (|u_parent.signature);
   end
 
   // statistics macros
@@ -146,6 +155,8 @@ module mbist_tb;
         .bist_fail (bist_fail[14 + k])
       );
       assign bist_selected[14 + k] = u_stats.u_macro.A_BIST_EN | u_stats.u_macro.A_BIST_MEN;
+      assign wrapper_flags[14 + k] = u_stats.bist_clear | u_stats.check_macro | u_stats.check_read |
+                                     u_stats.sticky_fail | u_stats.read_issued | (|u_stats.signature);
     end
   end
 
