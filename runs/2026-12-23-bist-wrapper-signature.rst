@@ -139,6 +139,9 @@ bench passed.
 Benches
 =======
 
+Every run below is on the RTL of e455d75, which the later commits of this
+branch leave as it is.
+
 .. list-table::
    :header-rows: 1
    :widths: 46 54
@@ -152,7 +155,8 @@ Benches
        PASS; lines 98.6% and branches 98.4% by the design's own bench
    * - the same for ``signoff/hcfar.toml`` (``build/so_bench_top``)
      - bench 16 of 16; coverage passes with the 12 fault runs, the schedule
-       checker's two and the cut bench's four, each BENCH PASS
+       checker's two and the cut bench's four, each BENCH PASS; the cut
+       bench reads BIST_DONE 241.40 us after the start write (limit 400 us)
    * - ``make unit-mbist``
      - 193 checks with the schedule checker, 106 in the build with
        ``CUT_WRAPPERS``, both BENCH PASS
@@ -171,7 +175,7 @@ run and one after a reset. Each fails its own bit alone.
 Mutants
 =======
 
-``signoff run signoff/hcfar_det.toml -j 2 --only mutants`` on this branch
+``signoff run signoff/hcfar_det.toml -j 2 --only mutants`` on the same RTL
 (``build/so_mutants``, 605 s) passes both items:
 
 .. code-block:: text
