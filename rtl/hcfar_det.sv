@@ -198,6 +198,7 @@ module hcfar_det
     lb_tile u_tile (
       .clk             (aclk),
       .rst_n           (rst_n),
+      .scan_en         (scan_en),
       .step_valid      (step_valid),
       .step_index      (step_index),
       .step_x          (step_x),

@@ -15,6 +15,7 @@ module lb_tile
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // steps from voxel_in
   input  logic step_valid,
@@ -80,10 +81,27 @@ module lb_tile
   logic vsum_x1;
   logic [HISTORY-1:0][TILE_LANES-1:0][VSUM_W-1:0] history;
 
+  // tile clock gate
+  // Every register of the tile loads only while a step is in the pipeline,
+  // and each stage's valid is in the enable, so the gate closes once the last
+  // sum has left. mem_en is set and cleared on edges where stage_valid[1] is
+  // also set, so it needs no term of its own. The macro wrappers keep clk.
+  logic clock_en;
+  logic tile_clk;
+
+  assign clock_en = |{step_valid, stage_valid, vsum_valid, sum_valid};
+
+  clock_gate u_tile_gate (
+    .clk     (clk),
+    .en      (clock_en),
+    .test_en (scan_en),
+    .gclk    (tile_clk)
+  );
+
   // macro access
   // Read at step 0 and write after the last step; the two never share a cycle
   // because a pixel has at least four steps.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge tile_clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_en <= 1'b0;
       mem_wen <= 1'b0;
@@ -95,7 +113,7 @@ module lb_tile
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tile_clk) begin
     if (step_valid) begin
       mem_addr <= step_x;
       write_slot0 <= !step_row_odd;
@@ -129,14 +147,14 @@ module lb_tile
   assign keep_old = !step_row_first && !step_row_second;
   assign keep_new = !step_row_first;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge tile_clk or negedge rst_n) begin
     if (!rst_n)
       stage_valid <= '0;
     else
       stage_valid <= {stage_valid[DEPTH-1:1], step_valid};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tile_clk) begin
     stage_step[1] <= step_index;
     stage_x0[1] <= (step_x == X_W'(0));
     stage_x1[1] <= (step_x == X_W'(1));
@@ -156,7 +174,7 @@ module lb_tile
   // read word capture
   // Read data is valid in the third cycle after step 0 and is held here for
   // the pixel, with nothing between the wrapper register and this one.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tile_clk) begin
     if (stage_valid[3] && (stage_step[3] == '0))
       stored <= word_dout;
   end
@@ -172,14 +190,14 @@ module lb_tile
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge tile_clk or negedge rst_n) begin
     if (!rst_n)
       vsum_valid <= 1'b0;
     else
       vsum_valid <= stage_valid[DEPTH];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tile_clk) begin
     vsum <= vsum_next;
     vsum_step <= stage_step[DEPTH];
     vsum_x0 <= stage_x0[DEPTH];
@@ -190,7 +208,7 @@ module lb_tile
   // history[STEPS-1] is the same slice one pixel back and history[HISTORY-1]
   // two pixels back. Pixel x-2 is outside the image when x is 1, and pixel x
   // when x is 0.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tile_clk) begin
     if (vsum_valid) begin
       history <= {history[HISTORY-2:0], vsum};
       for (int l = 0; l < TILE_LANES; l++) begin
@@ -202,7 +220,7 @@ module lb_tile
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge tile_clk or negedge rst_n) begin
     if (!rst_n)
       sum_valid <= 1'b0;
     else
