@@ -228,6 +228,7 @@ module hcfar_det
   range_cfar u_range_cfar (
     .clk             (aclk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .mode            (mode),
     .ref_cells       (ref_cells),
     .guard           (guard),

@@ -15,6 +15,7 @@ module range_cfar
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // configuration snapshot
   input  logic [1:0] mode,
@@ -146,12 +147,30 @@ module range_cfar
   assign is_go = (mode == MODE_GO);
   assign is_so = (mode == MODE_SO);
 
+  // unit clock gate
+  // The enable holds both inputs' valids and every stage's, so it is open on
+  // each edge that loads a register. swept, which the free clock used to
+  // clear between pixels, is cleared on the gather_done edge before every
+  // sweep, because g1_valid holds the gate open there.
+  logic clock_en;
+  logic cfar_clk;
+
+  assign clock_en = |{sum_valid, tag_push, g0_valid, g1_valid, sweep, s1_valid, s2_valid, s3_valid,
+                      s4_valid, s5_valid, det_valid};
+
+  clock_gate u_cfar_gate (
+    .clk     (clk),
+    .en      (clock_en),
+    .test_en (scan_en),
+    .gclk    (cfar_clk)
+  );
+
   // gather
   // Tile t, lane h, step q carries slice LANES*q + 4*h + t. The sums come from
   // the far side of the tiles, so they are registered here before any logic.
   // The prefix of the pixel is P[k] = C[0] + ... + C[k-1], and prefix[k]
   // holds P[k+1].
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge cfar_clk or negedge rst_n) begin
     if (!rst_n) begin
       g0_valid <= 1'b0;
       g1_valid <= 1'b0;
@@ -161,13 +180,13 @@ module range_cfar
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cfar_clk) begin
     g0_step <= sum_step;
     for (int j = 0; j < LANES; j++)
       g0_cell[j] <= sum_data[j % TILES][j / TILES];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cfar_clk) begin
     logic [PREFIX_W-1:0] running;
     g1_step <= g0_step;
     g1_cell <= g0_cell;
@@ -181,7 +200,7 @@ module range_cfar
   assign carry_base = (g1_step == '0) ? '0 : carry;
   assign gather_done = g1_valid && (g1_step == LAST_STEP);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cfar_clk) begin
     if (g1_valid) begin
       carry <= carry_base + g1_prefix[LANES-1];
       for (int j = 0; j < LANES; j++) begin
@@ -192,7 +211,7 @@ module range_cfar
   end
 
   // tag queue
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge cfar_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_wr <= '0;
       tag_rd <= '0;
@@ -204,7 +223,7 @@ module range_cfar
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cfar_clk) begin
     if (tag_push)
       tag_queue[tag_wr] <= {tag_emit, tag_first, tag_last, tag_frame_error};
     if (gather_done)
@@ -214,7 +233,7 @@ module range_cfar
   // sweep
   // The sweep of block c runs while the next pixel writes block c, and it
   // reads only blocks c and above, so one profile is enough.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge cfar_clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep <= 1'b0;
       sweep_block <= '0;
@@ -229,7 +248,7 @@ module range_cfar
 
   // Swept blocks move into the history, which is cleared between pixels so
   // that P is zero at and below slice 0.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cfar_clk) begin
     if (sweep && (sweep_block != LAST_STEP)) begin
       for (int j = 0; j < HISTORY - LANES; j++)
         swept[j] <= swept[j + LANES];
@@ -255,14 +274,14 @@ module range_cfar
 
   // stage 1
   // s1_lead[k] is P[s+G+1+k] and s1_lag[k] is P[s-G-8+k] for lane 0 (slice s).
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge cfar_clk or negedge rst_n) begin
     if (!rst_n)
       s1_valid <= 1'b0;
     else
       s1_valid <= sweep;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cfar_clk) begin
     s1_block <= sweep_block;
     s1_tag <= sweep_tag;
     for (int k = 0; k < SPAN; k++) begin
@@ -300,14 +319,14 @@ module range_cfar
 
   // stage 2
   // W_lead = P[s+G+N+1] - P[s+G+1] and W_lag = P[s-G] - P[s-G-N]
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge cfar_clk or negedge rst_n) begin
     if (!rst_n)
       s2_valid <= 1'b0;
     else
       s2_valid <= s1_valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cfar_clk) begin
     s2_block <= s1_block;
     s2_tag <= s1_tag;
     s2_cell <= s1_cell;
@@ -330,14 +349,14 @@ module range_cfar
   end
 
   // stage 3
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge cfar_clk or negedge rst_n) begin
     if (!rst_n)
       s3_valid <= 1'b0;
     else
       s3_valid <= s2_valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cfar_clk) begin
     s3_block <= s2_block;
     s3_tag <= s2_tag;
     s3_cell <= s2_cell;
@@ -354,14 +373,14 @@ module range_cfar
   // stage 4
   // GO and SO compare the means as W_lead n_lag against W_lag n_lead; a side
   // without cells is never chosen, and equal means take the leading side.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge cfar_clk or negedge rst_n) begin
     if (!rst_n)
       s4_valid <= 1'b0;
     else
       s4_valid <= s3_valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cfar_clk) begin
     s4_block <= s3_block;
     s4_tag <= s3_tag;
     s4_cell <= s3_cell;
@@ -390,14 +409,14 @@ module range_cfar
 
   // stage 5
   // F W is split in partial products of seven bits of W each to fit the cycle.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge cfar_clk or negedge rst_n) begin
     if (!rst_n)
       s5_valid <= 1'b0;
     else
       s5_valid <= s4_valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cfar_clk) begin
     s5_block <= s4_block;
     s5_tag <= s4_tag;
     s5_cell <= s4_cell;
@@ -412,14 +431,14 @@ module range_cfar
   end
 
   // stage 6: compare
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge cfar_clk or negedge rst_n) begin
     if (!rst_n)
       det_valid <= 1'b0;
     else
       det_valid <= s5_valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cfar_clk) begin
     det_block <= s5_block;
     {det_emit, det_first, det_last, det_frame_error} <= s5_tag;
     det_sum <= s5_cell;
