@@ -264,6 +264,7 @@ module hcfar_det
   peak_pick u_peak_pick (
     .clk             (aclk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .det_valid       (det_valid),
     .det_block       (det_block),
     .det_hit         (det_hit),

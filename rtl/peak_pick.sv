@@ -19,6 +19,7 @@ module peak_pick
   /* verilator lint_off SYNCASYNCNET */
   input  logic rst_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic scan_en,
 
   // detections from range_cfar
   input  logic det_valid,
@@ -129,6 +130,21 @@ module peak_pick
     return upper > lower;
   endfunction
 
+  // unit clock gate
+  // Every stage's valid is in the enable, and pix_valid covers the FIFO's
+  // pops and the head position.
+  logic clock_en;
+  logic peak_clk;
+
+  assign clock_en = |{det_valid, k1_valid, fin_valid, prep_valid, div_busy, res_valid, pix_valid};
+
+  clock_gate u_peak_gate (
+    .clk     (clk),
+    .en      (clock_en),
+    .test_en (scan_en),
+    .gclk    (peak_clk)
+  );
+
   // lane candidates
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
@@ -161,19 +177,19 @@ module peak_pick
   end
 
   // last sum of the previous block, the lower neighbour of lane 0
-  always_ff @(posedge clk) begin
+  always_ff @(posedge peak_clk) begin
     if (det_valid)
       block_top <= det_sum[LANES-1];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge peak_clk or negedge rst_n) begin
     if (!rst_n)
       k1_valid <= 1'b0;
     else
       k1_valid <= det_valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge peak_clk) begin
     k1_block <= det_block;
     k1_tag <= {det_emit, det_first, det_last, det_frame_error};
     k1_cand <= half_best;
@@ -202,21 +218,21 @@ module peak_pick
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge peak_clk) begin
     if (k1_valid) begin
       running <= running_next;
       running_pending <= running_pending_next;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge peak_clk or negedge rst_n) begin
     if (!rst_n)
       fin_valid <= 1'b0;
     else
       fin_valid <= k1_valid && (k1_block == LAST_STEP);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge peak_clk) begin
     if (k1_valid && (k1_block == LAST_STEP)) begin
       fin <= running_next;
       fin_tag <= k1_tag;
@@ -265,14 +281,14 @@ module peak_pick
   end
 
   // numerator and divisor
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge peak_clk or negedge rst_n) begin
     if (!rst_n)
       prep_valid <= 1'b0;
     else
       prep_valid <= fin_valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge peak_clk) begin
     if (fin_valid) begin
       prep_up <= fin.above > fin.below;
       prep_down <= fin.below > fin.above;
@@ -284,7 +300,7 @@ module peak_pick
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge peak_clk or negedge rst_n) begin
     if (!rst_n) begin
       div_busy <= 1'b0;
       div_count <= '0;
@@ -301,7 +317,7 @@ module peak_pick
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge peak_clk) begin
     if (prep_valid) begin
       div_up <= prep_up;
       div_down <= prep_down;
@@ -346,7 +362,7 @@ module peak_pick
   assign fifo_pop = pix_valid && pix_ready;
   assign pix_credit = fifo_pop;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge peak_clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_wr <= '0;
       fifo_rd <= '0;
@@ -362,7 +378,7 @@ module peak_pick
 
   // The pointers are wider than the nine entries, so both sides select by
   // compare rather than by index to avoid a read past the end.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge peak_clk) begin
     for (int i = 0; i < PIX_CREDITS; i++) begin
       if (fifo_push && (fifo_wr == PTR_W'(i)))
         fifo[i] <= fifo_in;
@@ -384,7 +400,7 @@ module peak_pick
   assign pix_first = head_first;
 
   // position of the head word
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge peak_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_x <= '0;
       next_row <= '0;
