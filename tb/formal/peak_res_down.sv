@@ -41,6 +41,7 @@ module peak_res_down (
   peak_pick u_reference (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b1),
     .det_valid       (det_valid),
     .det_block       (det_block),
     .det_hit         (det_hit),
@@ -63,6 +64,7 @@ module peak_res_down (
   peak_pick_mutant u_mutant (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b1),
     .det_valid       (det_valid),
     .det_block       (det_block),
     .det_hit         (det_hit),
