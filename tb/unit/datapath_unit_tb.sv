@@ -89,6 +89,7 @@ module datapath_unit_tb;
   voxel_in u_voxel_in (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tlast(s_axis_tlast),
@@ -121,6 +122,7 @@ module datapath_unit_tb;
     lb_tile u_lb_tile (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(1'b0),
       .step_valid(step_valid),
       .step_index(step_index),
       .step_x(step_x),
@@ -140,6 +142,7 @@ module datapath_unit_tb;
   range_cfar u_range_cfar (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .mode(cfg_mode),
     .ref_cells(cfg_ref),
     .guard(cfg_guard),
@@ -165,6 +168,7 @@ module datapath_unit_tb;
   peak_pick u_peak_pick (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .det_valid(det_valid),
     .det_block(det_block),
     .det_hit(det_hit),
