@@ -113,6 +113,8 @@ module lb_tile
     end
   end
 
+  // Address, data and mask registers have no reset, because the macro ignores
+  // them while mem_en is low, and mem_en has one.
   always_ff @(posedge tile_clk) begin
     if (step_valid) begin
       mem_addr <= step_x;
