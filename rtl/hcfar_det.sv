@@ -160,7 +160,6 @@ module hcfar_det
   voxel_in u_voxel_in (
     .clk             (aclk),
     .rst_n           (rst_n),
-    .scan_en         (scan_en),
     .s_axis_tdata    (s_axis_tdata),
     .s_axis_tvalid   (s_axis_tvalid),
     .s_axis_tlast    (s_axis_tlast),

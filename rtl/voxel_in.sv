@@ -17,7 +17,6 @@ module voxel_in
 ) (
   input  logic clk,
   input  logic rst_n,
-  input  logic scan_en,
 
   // voxel stream
   input  logic [BEAT_W-1:0] s_axis_tdata,
@@ -267,25 +266,7 @@ module voxel_in
   assign take_credit = issue && p_last_step && p_emit;
   assign flush_done = issue && p_last_step && (c_state == C_TAIL);
 
-  // step clock gate
-  // The step position and the step bus load only on issue, which needs
-  // step_source, and step_valid keeps the gate open for the edge that clears
-  // step_valid and tag_push. The arrival side, the beat queue, credits and
-  // drain stay on clk: they load on the pin handshake and on peak_pick's
-  // credit, and s_axis_tready is high through an idle DET with ENABLE set.
-  logic clock_en;
-  logic step_clk;
-
-  assign clock_en = step_source || step_valid;
-
-  clock_gate u_step_gate (
-    .clk     (clk),
-    .en      (clock_en),
-    .test_en (scan_en),
-    .gclk    (step_clk)
-  );
-
-  always_ff @(posedge step_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       c_state <= C_STREAM;
       c_half <= '0;
@@ -335,7 +316,7 @@ module voxel_in
   end
 
   // step bus
-  always_ff @(posedge step_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_valid <= 1'b0;
       tag_push <= 1'b0;
@@ -347,7 +328,7 @@ module voxel_in
 
   assign half_index = (HALVES > 1) ? int'(p_half) : 0;
 
-  always_ff @(posedge step_clk) begin
+  always_ff @(posedge clk) begin
     if (issue) begin
       step_index <= STEP_W'(int'(p_beat) * HALVES + int'(p_half));
       step_x <= p_x;

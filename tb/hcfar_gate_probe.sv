@@ -7,7 +7,7 @@
 // not counted. Every gated clock must pulse exactly on the cycles its gate is
 // open, so a gate that stays open while its enable is low fails the run.
 module hcfar_gate_probe #(
-  parameter int GATES = 7,
+  parameter int GATES = 6,
   parameter int IDLE_MIN = 32
 ) (
   input logic clk,
@@ -21,7 +21,7 @@ module hcfar_gate_probe #(
   input logic [GATES-1:0] gate_clk
 );
 
-  string names [GATES] = '{"u_voxel_in.u_step_gate", "g_tile[0].u_tile.u_tile_gate",
+  string names [GATES] = '{"g_tile[0].u_tile.u_tile_gate",
                            "g_tile[1].u_tile.u_tile_gate", "g_tile[2].u_tile.u_tile_gate",
                            "g_tile[3].u_tile.u_tile_gate", "u_range_cfar.u_cfar_gate",
                            "u_peak_pick.u_peak_gate"};
@@ -181,9 +181,7 @@ bind hcfar_det hcfar_gate_probe u_gate_probe (
   .beat_taken (s_axis_tvalid && s_axis_tready),
   .word_sent  (m_range_tvalid && m_range_tready),
   .gate_en    ({u_peak_pick.clock_en, u_range_cfar.clock_en, g_tile[3].u_tile.clock_en,
-                g_tile[2].u_tile.clock_en, g_tile[1].u_tile.clock_en, g_tile[0].u_tile.clock_en,
-                u_voxel_in.clock_en}),
+                g_tile[2].u_tile.clock_en, g_tile[1].u_tile.clock_en, g_tile[0].u_tile.clock_en}),
   .gate_clk   ({u_peak_pick.peak_clk, u_range_cfar.cfar_clk, g_tile[3].u_tile.tile_clk,
-                g_tile[2].u_tile.tile_clk, g_tile[1].u_tile.tile_clk, g_tile[0].u_tile.tile_clk,
-                u_voxel_in.step_clk})
+                g_tile[2].u_tile.tile_clk, g_tile[1].u_tile.tile_clk, g_tile[0].u_tile.tile_clk})
 );

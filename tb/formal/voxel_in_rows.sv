@@ -32,7 +32,6 @@ module voxel_in_rows (
   voxel_in u_reference (
     .clk             (clk),
     .rst_n           (rst_n),
-    .scan_en         (1'b1),
     .s_axis_tdata    (s_axis_tdata),
     .s_axis_tvalid   (s_axis_tvalid),
     .s_axis_tlast    (s_axis_tlast),
@@ -64,7 +63,6 @@ module voxel_in_rows (
   voxel_in_mutant u_mutant (
     .clk             (clk),
     .rst_n           (rst_n),
-    .scan_en         (1'b1),
     .s_axis_tdata    (s_axis_tdata),
     .s_axis_tvalid   (s_axis_tvalid),
     .s_axis_tlast    (s_axis_tlast),

@@ -89,7 +89,6 @@ module datapath_unit_tb;
   voxel_in u_voxel_in (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_en(1'b0),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tlast(s_axis_tlast),
