@@ -227,6 +227,7 @@ module hcfar_det
   range_cfar u_range_cfar (
     .clk             (aclk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .mode            (mode),
     .ref_cells       (ref_cells),
     .guard           (guard),
@@ -262,6 +263,7 @@ module hcfar_det
   peak_pick u_peak_pick (
     .clk             (aclk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .det_valid       (det_valid),
     .det_block       (det_block),
     .det_hit         (det_hit),
