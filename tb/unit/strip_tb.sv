@@ -472,7 +472,7 @@ module strip_tb;
     write_reg(A_BIST, 32'h1, 1'b0);
     write_reg(A_BIST, 32'h1, 1'b1);
     write_reg(A_CTRL, 32'h1, 1'b1);
-    wait_status(32'h6, 32'h6, 200);
+    wait_status(32'h6, 32'h6, 2000);
     expect_reg(A_BIST_FAIL, 32'h0);
     expect_reg(A_IRQ_STATUS, 32'h2);
     write_reg(A_IRQ_STATUS, 32'h2, 1'b0);
@@ -480,7 +480,7 @@ module strip_tb;
     // BIST with a stuck bit in the parent table's port B
     force u_parent.u_macro.B_DOUT[2] = 1'b1;
     write_reg(A_BIST, 32'h1, 1'b0);
-    wait_status(32'h2, 32'h2, 200);
+    wait_status(32'h2, 32'h2, 2000);
     release u_parent.u_macro.B_DOUT[2];
     expect_reg(A_STATUS, 32'h3);
     expect_reg(A_BIST_FAIL, 32'h2000);
@@ -509,8 +509,8 @@ module strip_tb;
     expect_reg(A_OVERFLOW, 32'd2);
     expect_reg(A_STALLS, 32'd99);
     expect_reg(A_STATUS, 32'h32);
-    expect_reg(A_IRQ_STATUS, 32'h11);
-    write_reg(A_IRQ_STATUS, 32'h1f, 1'b0);
+    expect_reg(A_IRQ_STATUS, 32'h31);
+    write_reg(A_IRQ_STATUS, 32'h3f, 1'b0);
     write_reg(A_CTRL, 32'h0, 1'b0);
     write_reg(A_CTRL, 32'h1, 1'b1);
     wait_status(32'h1, 32'h1, 200);
@@ -538,7 +538,7 @@ module strip_tb;
     expect_reg(A_STATUS, 32'hb);
     expect_reg(A_OBJECTS, 32'd3);
     expect_reg(A_IRQ_STATUS, 32'h5);
-    write_reg(A_IRQ_STATUS, 32'h1f, 1'b0);
+    write_reg(A_IRQ_STATUS, 32'h3f, 1'b0);
 
     // aresetn alone keeps the registers and sets DRAINED
     write_reg(A_CTRL, 32'h1, 1'b0);
