@@ -4,12 +4,15 @@
 // refusal are registered then and shown in the access phase, and an accepted
 // write takes effect at the end of the access phase. Status words from DET
 // are taken on the synchronized request of the four-phase handshake, and
-// only while DET is powered, clamped open and out of reset.
+// only while DET is powered, clamped open and out of reset. The register
+// groups stand behind clock gates that open only on the conditions that load
+// them.
 module apb_regs
   import hcfar_pkg::*;
 (
   input  logic                pclk,
   input  logic                prst_n,
+  input  logic                scan_en,
 
   // APB
   input  logic [11:0]         paddr,
@@ -101,6 +104,8 @@ module apb_regs
     .q     (req_sync)
   );
 
+  // The acknowledge falls with the synchronized request and loads no status,
+  // so it stays on the free clock with the synchronizer.
   always_ff @(posedge pclk or negedge prst_n) begin
     if (!prst_n) begin
       sts_ack <= 1'b0;
@@ -198,17 +203,45 @@ module apb_regs
   always_ff @(posedge pclk or negedge prst_n) begin
     if (!prst_n) begin
       pready <= 1'b0;
+    end else begin
+      pready <= 1'b1;
+    end
+  end
+
+  // read data and refusal
+  // Their clock runs only while psel is high. Both return to 0 on the edge
+  // that ends the access phase, with psel still high, so they read 0 between
+  // accesses with the gate closed.
+  logic answer_clk;
+
+  clock_gate u_answer_gate (
+    .clk     (pclk),
+    .en      (psel),
+    .test_en (scan_en),
+    .gclk    (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge prst_n) begin
+    if (!prst_n) begin
       prdata <= '0;
       pslverr <= 1'b0;
     end else begin
-      pready <= 1'b1;
       prdata <= (sample && !pwrite) ? read_value : '0;
       pslverr <= sample && refuse;
     end
   end
 
-  // configuration registers
-  always_ff @(posedge pclk or negedge prst_n) begin
+  // configuration registers, clocked by accepted writes
+  logic config_clk;
+
+  clock_gate u_config_gate (
+    .clk     (pclk),
+    .en      (write),
+    .test_en (scan_en),
+    .gclk    (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge prst_n) begin
     if (!prst_n) begin
       cfg_rows <= 9'(MAX_ROWS);
       cfg_ref <= 4'd4;
@@ -218,7 +251,7 @@ module apb_regs
       cfg_range_step <= 13'h0100;
       det_on <= 1'b0;
       irq_enable <= '0;
-    end else if (write) begin
+    end else begin
       case (word)
         ROWS: cfg_rows <= pwdata[ROW_W-1:0];
         CFAR: begin
@@ -235,16 +268,29 @@ module apb_regs
     end
   end
 
-  // control and status
-  // Later assignments win: the sequencer closing the clamps or DET's reset
-  // override a write or a status word in the same cycle.
+  // control, status and interrupts
+  // Their gate opens for every condition that loads one of them: a write, a
+  // status word, DET's reset, the clamps closing and the sequencer's power
+  // events. DET's reset and the clamps closing set DRAINED with no APB access.
   logic enable_write;
   logic bist_write;
+  logic control_load;
+  logic control_clk;
 
   assign enable_write = write && word == CTRL;
   assign bist_write = write && word == BIST && pwdata[0];
+  assign control_load = write || capture || det_in_reset || clamps_closing || power_event;
 
-  always_ff @(posedge pclk or negedge prst_n) begin
+  clock_gate u_control_gate (
+    .clk     (pclk),
+    .en      (control_load),
+    .test_en (scan_en),
+    .gclk    (control_clk)
+  );
+
+  // Later assignments win: the sequencer closing the clamps or DET's reset
+  // override a write or a status word in the same cycle.
+  always_ff @(posedge control_clk or negedge prst_n) begin
     if (!prst_n) begin
       enable <= 1'b0;
       drained <= 1'b1;
@@ -288,8 +334,17 @@ module apb_regs
     end
   end
 
-  // results of the last stack
-  always_ff @(posedge pclk or negedge prst_n) begin
+  // results of the last stack, clocked by the stack's status word
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk     (pclk),
+    .en      (ev_stack),
+    .test_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge prst_n) begin
     if (!prst_n) begin
       stack_cut <= 1'b0;
       overflow_flag <= 1'b0;
@@ -297,7 +352,7 @@ module apb_regs
       objects <= '0;
       overflow <= '0;
       stalls <= '0;
-    end else if (ev_stack) begin
+    end else begin
       stack_cut <= sts_data[4];
       overflow_flag <= sts_data[61:44] != '0;
       frame_error <= sts_data[5];
@@ -315,12 +370,20 @@ module apb_regs
                     ev_bist, ev_stack};
   assign irq_clear = (write && word == IRQ_STATUS) ? pwdata[IRQ_W-1:0] : '0;
 
-  always_ff @(posedge pclk or negedge prst_n) begin
+  always_ff @(posedge control_clk or negedge prst_n) begin
     if (!prst_n) begin
       irq_status <= '0;
-      irq <= 1'b0;
     end else begin
       irq_status <= (irq_status & ~irq_clear) | irq_set;
+    end
+  end
+
+  // irq follows IRQ_STATUS and IRQ_ENABLE one edge after they load, when their
+  // gates may already be closed, so it stays on the free clock.
+  always_ff @(posedge pclk or negedge prst_n) begin
+    if (!prst_n) begin
+      irq <= 1'b0;
+    end else begin
       irq <= |(irq_status & irq_enable);
     end
   end

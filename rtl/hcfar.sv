@@ -242,6 +242,7 @@ module hcfar
   apb_regs u_regs (
     .pclk           (pclk_buf),
     .prst_n         (prst_n),
+    .scan_en        (scan_en_buf),
     .paddr          (paddr_buf),
     .psel           (psel_buf),
     .penable        (penable_buf),

@@ -85,6 +85,7 @@ module strip_tb;
   apb_regs u_regs (
     .pclk           (pclk),
     .prst_n         (prst_n),
+    .scan_en        (scan_en),
     .paddr          (paddr),
     .psel           (psel),
     .penable        (penable),
