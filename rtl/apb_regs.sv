@@ -232,11 +232,17 @@ module apb_regs
   end
 
   // configuration registers, clocked by accepted writes
+  // This gate and the control gate also open in reset. The benches run two-state
+  // from time zero, where the reset is low from the start without an edge, so
+  // these registers take their reset values, which are not zero, on a clock.
+  logic in_reset;
   logic config_clk;
+
+  assign in_reset = !prst_n;
 
   clock_gate u_config_gate (
     .clk     (pclk),
-    .en      (write),
+    .en      (write || in_reset),
     .test_en (scan_en),
     .gclk    (config_clk)
   );
@@ -279,7 +285,7 @@ module apb_regs
 
   assign enable_write = write && word == CTRL;
   assign bist_write = write && word == BIST && pwdata[0];
-  assign control_load = write || capture || det_in_reset || clamps_closing || power_event;
+  assign control_load = write || capture || det_in_reset || clamps_closing || power_event || in_reset;
 
   clock_gate u_control_gate (
     .clk     (pclk),
