@@ -410,9 +410,30 @@ module strip_tb;
     stack_done <= 1'b0;
   endtask
 
+  // gated clock edges of the register file
+  int answer_edges = 0;
+  int config_edges = 0;
+  int control_edges = 0;
+  int result_edges = 0;
+
+  always @(posedge u_regs.answer_clk) answer_edges++;
+  always @(posedge u_regs.config_clk) config_edges++;
+  always @(posedge u_regs.control_clk) control_edges++;
+  always @(posedge u_regs.result_clk) result_edges++;
+
+  task automatic count_gated_edges(input int pclk_cycles, output int edges[4]);
+    int start[4];
+    start = '{answer_edges, config_edges, control_edges, result_edges};
+    repeat (pclk_cycles) @(posedge pclk);
+    #1;
+    edges = '{answer_edges - start[0], config_edges - start[1], control_edges - start[2],
+              result_edges - start[3]};
+  endtask
+
   logic [31:0] value;
   logic        err;
   int          cycles;
+  int          edges[4];
 
   initial begin
     // reset: PREADY low, then the reset values
@@ -577,6 +598,11 @@ module strip_tb;
     write_reg(A_POWER, 32'h0, 1'b0);
     wait_state(3'd0, 400);
 
+    // DET off and the APB idle: every gate stays closed
+    repeat (5) @(posedge pclk);
+    count_gated_edges(250, edges);
+    check($sformatf("gated clock edges with DET off and the APB idle: %p", edges), edges == '{0, 0, 0, 0});
+
     // BIST refused while enabled, then presetn alone while ON
     write_reg(A_POWER, 32'h1, 1'b0);
     wait_state(3'd4, 400);
@@ -615,6 +641,12 @@ module strip_tb;
     test_mode = 1'b0;
     #1;
     check("det_pwr_req stays forced", det_pwr_req === 1'b0);
+
+    // scan_en opens every gate, as the always-on chain needs to shift
+    scan_en = 1'b1;
+    count_gated_edges(10, edges);
+    scan_en = 1'b0;
+    check($sformatf("gated clock edges in 10 cycles with scan_en high: %p", edges), edges == '{10, 10, 10, 10});
 
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors != 0) begin
