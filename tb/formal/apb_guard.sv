@@ -20,6 +20,12 @@ module apb_guard (
 );
 
 
+  // The register file's gates make this a multiclock proof, in which pclk
+  // toggles at every step, so that each step is half a pclk cycle.
+  clock_toggles u_pclk_toggles (
+    .clk (pclk)
+  );
+
   // reset in the first cycle only
   logic prst_n;
   logic started = 1'b0;
@@ -49,6 +55,7 @@ module apb_guard (
   apb_regs dut (
     .pclk           (pclk),
     .prst_n         (prst_n),
+    .scan_en        (1'b0),
     .paddr          (paddr),
     .psel           (psel),
     .penable        (penable),
