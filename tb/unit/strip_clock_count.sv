@@ -22,6 +22,9 @@ module strip_clock_count #(
   int      control_edges;
   int      result_edges;
 
+  // every edge of the run
+  int      run_edges[5] = '{0, 0, 0, 0, 0};
+
   // every edge with DET off, APB accesses included
   logic    off = 1'b0;
   int      off_pclk_edges = 0;
@@ -59,32 +62,39 @@ module strip_clock_count #(
   always @(posedge pclk) begin
     off = !clamp_en && !test_mode;
     if (off) off_pclk_edges++;
+    run_edges[0]++;
   end
 
   always @(posedge answer_clk) begin
     if (quiet) answer_edges++;
     if (off) off_answer_edges++;
+    run_edges[1]++;
   end
 
   always @(posedge config_clk) begin
     if (quiet) config_edges++;
     if (off) off_config_edges++;
+    run_edges[2]++;
   end
 
   always @(posedge control_clk) begin
     if (quiet) control_edges++;
     if (off) off_control_edges++;
+    run_edges[3]++;
   end
 
   always @(posedge result_clk) begin
     if (quiet) result_edges++;
     if (off) off_result_edges++;
+    run_edges[4]++;
   end
 
   final begin
     if (quiet) begin
       report($realtime);
     end
+    $display("STRIP RUN pclk %0d, answer %0d, config %0d, control %0d, result %0d",
+             run_edges[0], run_edges[1], run_edges[2], run_edges[3], run_edges[4]);
     $display("STRIP OFF pclk %0d, answer %0d, config %0d, control %0d, result %0d",
              off_pclk_edges, off_answer_edges, off_config_edges, off_control_edges, off_result_edges);
   end
