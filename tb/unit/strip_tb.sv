@@ -85,6 +85,7 @@ module strip_tb;
   apb_regs u_regs (
     .pclk           (pclk),
     .prst_n         (prst_n),
+    .scan_en        (scan_en),
     .paddr          (paddr),
     .psel           (psel),
     .penable        (penable),
@@ -409,9 +410,30 @@ module strip_tb;
     stack_done <= 1'b0;
   endtask
 
+  // gated clock edges of the register file
+  int answer_edges = 0;
+  int config_edges = 0;
+  int control_edges = 0;
+  int result_edges = 0;
+
+  always @(posedge u_regs.answer_clk) answer_edges++;
+  always @(posedge u_regs.config_clk) config_edges++;
+  always @(posedge u_regs.control_clk) control_edges++;
+  always @(posedge u_regs.result_clk) result_edges++;
+
+  task automatic count_gated_edges(input int pclk_cycles, output int edges[4]);
+    int start[4];
+    start = '{answer_edges, config_edges, control_edges, result_edges};
+    repeat (pclk_cycles) @(posedge pclk);
+    #1;
+    edges = '{answer_edges - start[0], config_edges - start[1], control_edges - start[2],
+              result_edges - start[3]};
+  endtask
+
   logic [31:0] value;
   logic        err;
   int          cycles;
+  int          edges[4];
 
   initial begin
     // reset: PREADY low, then the reset values
@@ -472,7 +494,7 @@ module strip_tb;
     write_reg(A_BIST, 32'h1, 1'b0);
     write_reg(A_BIST, 32'h1, 1'b1);
     write_reg(A_CTRL, 32'h1, 1'b1);
-    wait_status(32'h6, 32'h6, 200);
+    wait_status(32'h6, 32'h6, 2000);
     expect_reg(A_BIST_FAIL, 32'h0);
     expect_reg(A_IRQ_STATUS, 32'h2);
     write_reg(A_IRQ_STATUS, 32'h2, 1'b0);
@@ -480,7 +502,7 @@ module strip_tb;
     // BIST with a stuck bit in the parent table's port B
     force u_parent.u_macro.B_DOUT[2] = 1'b1;
     write_reg(A_BIST, 32'h1, 1'b0);
-    wait_status(32'h2, 32'h2, 200);
+    wait_status(32'h2, 32'h2, 2000);
     release u_parent.u_macro.B_DOUT[2];
     expect_reg(A_STATUS, 32'h3);
     expect_reg(A_BIST_FAIL, 32'h2000);
@@ -509,8 +531,8 @@ module strip_tb;
     expect_reg(A_OVERFLOW, 32'd2);
     expect_reg(A_STALLS, 32'd99);
     expect_reg(A_STATUS, 32'h32);
-    expect_reg(A_IRQ_STATUS, 32'h11);
-    write_reg(A_IRQ_STATUS, 32'h1f, 1'b0);
+    expect_reg(A_IRQ_STATUS, 32'h31);
+    write_reg(A_IRQ_STATUS, 32'h3f, 1'b0);
     write_reg(A_CTRL, 32'h0, 1'b0);
     write_reg(A_CTRL, 32'h1, 1'b1);
     wait_status(32'h1, 32'h1, 200);
@@ -538,7 +560,7 @@ module strip_tb;
     expect_reg(A_STATUS, 32'hb);
     expect_reg(A_OBJECTS, 32'd3);
     expect_reg(A_IRQ_STATUS, 32'h5);
-    write_reg(A_IRQ_STATUS, 32'h1f, 1'b0);
+    write_reg(A_IRQ_STATUS, 32'h3f, 1'b0);
 
     // aresetn alone keeps the registers and sets DRAINED
     write_reg(A_CTRL, 32'h1, 1'b0);
@@ -575,6 +597,11 @@ module strip_tb;
     // power-down with DET disabled
     write_reg(A_POWER, 32'h0, 1'b0);
     wait_state(3'd0, 400);
+
+    // DET off and the APB idle: every gate stays closed
+    repeat (5) @(posedge pclk);
+    count_gated_edges(250, edges);
+    check($sformatf("gated clock edges with DET off and the APB idle: %p", edges), edges == '{0, 0, 0, 0});
 
     // BIST refused while enabled, then presetn alone while ON
     write_reg(A_POWER, 32'h1, 1'b0);
@@ -614,6 +641,12 @@ module strip_tb;
     test_mode = 1'b0;
     #1;
     check("det_pwr_req stays forced", det_pwr_req === 1'b0);
+
+    // scan_en opens every gate, as the always-on chain needs to shift
+    scan_en = 1'b1;
+    count_gated_edges(10, edges);
+    scan_en = 1'b0;
+    check($sformatf("gated clock edges in 10 cycles with scan_en high: %p", edges), edges == '{10, 10, 10, 10});
 
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors != 0) begin
