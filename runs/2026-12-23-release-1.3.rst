@@ -181,8 +181,10 @@ PRDATA[5], +4.49 and +5.19 ns from ``paddr[6]`` into the two new flops and
 +15.3 ns from IRQ_STATUS[5] into ``irq``'s register; hold +0.16 ns at
 IRQ_STATUS[5]'s own loop and +0.39 ns at IRQ_ENABLE[5]'s. The ECO stage's
 own summary reads a fast hold of +0.001 ns in its session with all corners
-loaded, where the single-corner report reads +0.035 ns (``scan_in[16]`` into
-PRDATA[14]) and sign-off +0.093 ns.
+loaded, where the single-corner report reads +0.035 ns (the output hold of
+``scan_out[16]`` from ``u_regs.prdata[8]``, as the record of the flow's final
+timing against sign-off's found, ``runs/2026-12-23-flow-signoff-timing.rst``)
+and sign-off +0.093 ns (``scan_in[16]`` into PRDATA[14]).
 
 The pclk tree is where the change costs most. Every leaf buffer of the tree
 drove 8 sinks, the fanout limit, so each new flop has a spare buf_1 of its own
