@@ -1,6 +1,6 @@
 # Whole sign-off of both levels with the own checks
 
-# Release 2.0 is an all-layer release: the flow builds both levels from rtl/, each level gets its
+# Release 3.0 is an all-layer release: the flow builds both levels from rtl/, each level gets its
 # whole sign-off run, flat timing reads those runs' final netlists and parasitics, and the own
 # netlist simulations run on the final netlists. The configurations in SIGNOFF_EXTRA (a level's
 # power and drop over another activity window, say) then run power and ir alone, each into its
@@ -11,8 +11,10 @@
 # build/signoff/steps.txt. A level's step passes on SIGNOFF PASS or OPEN, an extra one on PASS or
 # PARTIAL, every other step on exit 0.
 SIGNOFF_LEVELS := hcfar_det hcfar
-# BIST's power and drop in each of its three groups, at DET and at the top
-SIGNOFF_EXTRA  ?= $(foreach group,0 1 2,signoff/hcfar_det_bist$(group).toml signoff/hcfar_bist$(group).toml)
+# BIST's power and drop in each of its three groups, and idle DET's in its two windows, at DET and
+# at the top
+SIGNOFF_EXTRA  ?= $(foreach group,0 1 2,signoff/hcfar_det_bist$(group).toml signoff/hcfar_bist$(group).toml) \
+	$(foreach window,0 1,signoff/hcfar_det_idle$(window).toml signoff/hcfar_idle$(window).toml) signoff/hcfar_idle2.toml
 SIGNOFF_EXTRA_CHECKS := power,ir
 extra_name      = $(basename $(notdir $(1)))
 extra_level     = $(if $(filter hcfar_det%,$(call extra_name,$(1))),hcfar_det,hcfar)

@@ -386,6 +386,16 @@ module hcfar_idle_tb;
     note($sformatf("%s: POWER_STATE ON", what));
   endtask
 
+  // power-down from ON with DET drained, up to OFF, with IRQ_STATUS cleared
+  task automatic power_down(input string what);
+    apb_write(REG_POWER, 32'h0);
+    apb_poll(REG_POWER_STATE, 32'h7, PS_OFF, 20000, {what, ": OFF"});
+    if (det_pwr_req !== 1'b0)
+      fail($sformatf("%s: OFF with det_pwr_req high", what));
+    apb_write(REG_IRQ_STATUS, IRQ_ALL);
+    note($sformatf("%s: POWER_STATE OFF", what));
+  endtask
+
   task automatic configure(input int index);
     apb_write(REG_ROWS, 32'(cases[index].rows));
     apb_write(REG_CFAR, cases[index].cfar);
@@ -488,7 +498,8 @@ module hcfar_idle_tb;
 
   // Runs
 
-  // a stack; idle with ENABLE set; a stack; idle with ENABLE clear; ENABLE again and a stack
+  // a stack; idle with ENABLE set; a stack; idle with ENABLE clear; ENABLE again and a stack; DET
+  // off with the APB idle, for the strip's own power
   task automatic test_idle();
     int short_case;
     int next_case;
@@ -505,6 +516,9 @@ module hcfar_idle_tb;
     configure(next_case);
     enable_det();
     run_stack(next_case, "stack after idle with ENABLE clear");
+    disable_det("ENABLE cleared after the last stack");
+    power_down("power-down");
+    idle_window("off", "DET off, APB idle");
   endtask
 
   // a stack after a BIST run cut by aresetn with group 1 in mid-march
