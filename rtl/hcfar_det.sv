@@ -403,6 +403,7 @@ module hcfar_det
   object_out u_object_out (
     .clk              (aclk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .rows             (rows),
     .rec_reserve      (rec_reserve),
     .rec_ready        (rec_ready),

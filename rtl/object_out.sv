@@ -9,6 +9,7 @@ module object_out
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic [ROW_W-1:0]      rows,
 
   // records from object_stats
@@ -60,14 +61,27 @@ module object_out
 
   assign rec_ready = (buffer_count + reserved) < 2'd2;
 
-  always_ff @(posedge clk) begin
+  // buffer clock gate
+  // The gate is open while a place is reserved or filled and while a record
+  // waits. The output, skid and stack status registers stay on clk, because
+  // they launch the m_obj_ outputs or capture m_obj_tready.
+  logic buffer_clk;
+
+  clock_gate u_buffer_gate (
+    .clk     (clk),
+    .en      (rec_reserve || rec_valid || buffer_count != 2'd0),
+    .test_en (scan_en),
+    .gclk    (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
     if (rec_valid) begin
       buffer_data[buffer_tail] <= rec_data;
       buffer_trailer[buffer_tail] <= rec_trailer;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge buffer_clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_head <= 1'b0;
       buffer_tail <= 1'b0;
@@ -119,7 +133,7 @@ module object_out
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge buffer_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= 1'b0;
     end else if (in_take) begin
