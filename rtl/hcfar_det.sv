@@ -375,6 +375,7 @@ module hcfar_det
   object_stats u_object_stats (
     .clk         (aclk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .op_valid    (op_valid),
     .op_ready    (op_ready),
     .op_new      (op_new),

@@ -9,7 +9,11 @@ module object_stats
   localparam int RECORD_W = 233
 ) (
   input  logic                  clk,
+  // the assertion's disable iff reads the reset on the clock as well
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                  rst_n,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic                  scan_en,
 
   // statistics operations
   input  logic                  op_valid,
@@ -120,6 +124,19 @@ module object_stats
     return r;
   endfunction
 
+  // unit clock gate
+  // Every register below loads only on an offered operation, a retirement
+  // request or work in flight (stats_idle low), so the gate closes between
+  // them. The macro wrappers stay on clk.
+  logic unit_clk;
+
+  clock_gate u_unit_gate (
+    .clk     (clk),
+    .en      (op_valid || ret_valid || !stats_idle),
+    .test_en (scan_en),
+    .gclk    (unit_clk)
+  );
+
   // operation queue
 
   op_t                          queue [QUEUE_DEPTH];
@@ -134,7 +151,7 @@ module object_stats
   assign head = queue[queue_head];
   assign head_valid = (queue_count != 2'd0);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (op_valid && op_ready) begin
       queue[queue_tail] <= '{new_label: op_new, label: op_label, merge: op_merge,
                              loser0: op_loser0, loser1: op_loser1, x: op_x, row: op_row,
@@ -142,7 +159,7 @@ module object_stats
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_head <= 1'b0;
       queue_tail <= 1'b0;
@@ -271,7 +288,7 @@ module object_stats
   assign rec_reserve = take_retire;
   assign retire_from_acc = !ret_trailer && cur_valid && ret_label == cur;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       engine <= E_IDLE;
       cur_valid <= 1'b0;
@@ -347,7 +364,7 @@ module object_stats
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (start_op) begin
       for (int i = 0; i < 4; i++) begin
         step_addr[i] <= plan_addr[i];
@@ -373,7 +390,7 @@ module object_stats
   assign merge_b = op_data ? read_record : pixel;
   assign merged = combine(merge_a, merge_b);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (start_op && hit) begin
       acc <= merged;
     end else if ((start_op && head.new_label && !write_back) || load_pixel) begin
@@ -412,5 +429,9 @@ module object_stats
 
   assign stats_idle = (engine == E_IDLE) && !head_valid && (tag0.kind == T_NONE) &&
                       (tag1.kind == T_NONE) && (tag2.kind == T_NONE);
+
+  // a macro access or a pixel load is always followed by work that holds the gate open
+  gate_open_after_access: assert property (@(posedge clk) disable iff (!rst_n)
+    (st_men || load_pixel) |-> !stats_idle);
 
 endmodule
