@@ -338,6 +338,7 @@ module hcfar_det
   labeler u_labeler (
     .clk             (aclk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .range_step      (range_step),
     .stack_cut       (stack_cut),
     .cut_frame_error (frame_error_cur),

@@ -13,6 +13,7 @@ module labeler
   /* verilator lint_off SYNCASYNCNET */
   input  logic                    rst_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic                    scan_en,
 
   // configuration and control
   input  logic [RANGE_W-1:0]      range_step,
@@ -111,6 +112,18 @@ module labeler
     return index;
   endfunction
 
+  // unit clock gate
+  // Outside a stack the gate opens only for an offered pixel or a cut, and it
+  // closes again once lab_idle is back. The memory wrappers stay on clk.
+  logic unit_clk;
+
+  clock_gate u_unit_gate (
+    .clk     (clk),
+    .en      (pix_valid || stack_cut || !lab_idle),
+    .test_en (scan_en),
+    .gclk    (unit_clk)
+  );
+
   // input queue
 
   entry_t              queue_mem [QUEUE_DEPTH];
@@ -146,13 +159,13 @@ module labeler
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (queue_push) begin
       queue_mem[queue_wr] <= queue_in;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_wr <= '0;
       queue_rd <= '0;
@@ -474,7 +487,7 @@ module labeler
     return next;
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       pa_tag0 <= '0;
       pa_tag1 <= '0;
@@ -551,7 +564,7 @@ module labeler
   assign reader_read = reader_active && !reader_first_row && reader_room && !d_decide;
   assign reader_dummy = reader_active && reader_first_row && reader_room;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       ls_men <= 1'b0;
       ls_wen <= 1'b0;
@@ -581,7 +594,7 @@ module labeler
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (d_decide) begin
       ls_addr <= d_x;
       ls_din <= {{(32 - RANGE_W - 1 - LABEL_W){1'b0}}, d_range, labeled_now, winner};
@@ -700,7 +713,7 @@ module labeler
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       s_count <= '0;
       for (int j = 0; j < SLOTS; j++) begin
@@ -723,7 +736,7 @@ module labeler
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     for (int j = 0; j < SLOTS; j++) begin
       if (stack_start) begin
         s_labeled[j] <= 1'b0;
@@ -751,7 +764,7 @@ module labeler
   // queue's read path and still serves the two cycles a pixel of the label store
   assign queue_pop = (queue_count != '0) && !c_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       c_valid <= 1'b0;
       next_x <= '0;
@@ -782,7 +795,7 @@ module labeler
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (queue_pop) begin
       c_entry <= queue_mem[queue_rd];
       if (queue_mem[queue_rd].first) begin
@@ -810,7 +823,7 @@ module labeler
   end
 
   // west neighbour
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (stack_start) begin
       w_labeled <= 1'b0;
     end else if (d_decide) begin
@@ -823,7 +836,7 @@ module labeler
 
   // unions and allocations on port B
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       pb_wen <= 1'b0;
       pb_block <= 1'b0;
@@ -844,7 +857,7 @@ module labeler
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (pend_valid) begin
       pb_addr <= pend_loser;
       pb_din <= pend_winner;
@@ -878,7 +891,7 @@ module labeler
   logic [LABEL_W-1:0] set_loser0;
   logic [LABEL_W-1:0] set_loser1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       set_valid <= 1'b0;
       set_lost <= 1'b0;
@@ -888,7 +901,7 @@ module labeler
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     set_new <= !any_root;
     set_label <= winner;
     set_loser0 <= loser0;
@@ -914,27 +927,42 @@ module labeler
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       written_cur <= '0;
+    end else if (stack_start || row_step) begin
+      written_cur <= '0;
+    end else if (!final_step) begin
+      written_cur <= written_now;
+    end
+  end
+
+  // row-end clock gate
+  logic row_clk;
+
+  clock_gate u_row_gate (
+    .clk     (clk),
+    .en      (stack_start || retire_start),
+    .test_en (scan_en),
+    .gclk    (row_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
+    if (!rst_n) begin
       written_prev <= '0;
       retiring <= '0;
     end else if (stack_start) begin
-      written_cur <= '0;
       written_prev <= '0;
       retiring <= '0;
     end else if (row_step) begin
       retiring <= written_prev & ~written_now & root_now;
       written_prev <= written_now;
-      written_cur <= '0;
     end else if (final_step) begin
       retiring <= written_prev & root_now;
-    end else begin
-      written_cur <= written_now;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     is_root <= root_now;
   end
 
@@ -963,14 +991,14 @@ module labeler
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     for (int g = 0; g < GROUPS; g++) begin
       group_any[g] <= |group_free[g];
       group_low[g] <= lowest16(group_free[g]);
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     free_none <= ~|group_any;
     free_label <= '0;
     for (int g = GROUPS - 1; g >= 0; g--) begin
@@ -980,7 +1008,7 @@ module labeler
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       free_settle <= 2'd2;
     end else if (free_change || (d_decide && labeled_now && !any_root)) begin
@@ -1009,7 +1037,7 @@ module labeler
   assign ret_trailer = (state == S_TRAILER);
   assign ret_label = {scan_group, scan_low};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       retire_busy <= 1'b0;
       scan_group <= '0;
@@ -1046,7 +1074,7 @@ module labeler
   assign final_step = (state == S_FINAL) && retire_done;
   assign retire_start = row_step || final_step;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= S_IDLE;
       tr_outstanding <= 1'b0;
@@ -1146,7 +1174,7 @@ module labeler
 
   // statistics operation register
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       op_valid <= 1'b0;
     end else if (d_decide && labeled_now) begin
@@ -1156,7 +1184,7 @@ module labeler
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (d_decide && labeled_now) begin
       op_new <= !any_root;
       op_label <= winner;
@@ -1172,5 +1200,13 @@ module labeler
 
   assign lab_idle = (state == S_IDLE) && (queue_count == '0) && !c_valid && !d_valid &&
                     !op_valid && !cut_pending && !tr_outstanding;
+
+  // The unit gate closes on lab_idle alone, so every pipeline must have
+  // stopped by then. The free-label search may stop unsettled, since
+  // stack_start restarts it.
+  gate_closes_quiet: assert property (@(posedge clk) disable iff (!rst_n)
+    lab_idle |-> !ls_men && !reader_read && !reader_dummy && ls_read == '0 && !issue_found &&
+                 !pa_tag0.valid && !pa_tag1.valid && !pa_tag2.valid && !pb_wen && !pend_valid &&
+                 !set_valid && !retire_busy);
 
 endmodule
