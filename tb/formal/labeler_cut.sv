@@ -136,6 +136,7 @@ module labeler_cut (
   labeler u_labeler (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .range_step      (range_step),
     .stack_cut       (stack_cut),
     .cut_frame_error (cut_frame_error),

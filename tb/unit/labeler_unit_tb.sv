@@ -68,7 +68,7 @@ module labeler_unit_tb;
   logic [3:0]              stats_fail;
 
   labeler u_labeler (
-    .clk (clk), .rst_n (rst_n),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
     .range_step (range_step), .stack_cut (stack_cut), .cut_frame_error (cut_frame_error),
     .pix_valid (pix_valid), .pix_ready (pix_ready), .pix_word (pix_word),
     .pix_first (pix_first), .pix_last (pix_last), .pix_frame_error (pix_frame_error),
@@ -82,7 +82,7 @@ module labeler_unit_tb;
   );
 
   object_stats u_stats (
-    .clk (clk), .rst_n (rst_n),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
     .op_valid (op_valid), .op_ready (op_ready), .op_new (op_new), .op_label (op_label),
     .op_merge (op_merge), .op_loser0 (op_loser0), .op_loser1 (op_loser1), .op_x (op_x),
     .op_row (op_row), .op_range (op_range), .op_peak (op_peak),
@@ -93,7 +93,7 @@ module labeler_unit_tb;
   );
 
   object_out u_out (
-    .clk (clk), .rst_n (rst_n), .rows (rows),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .rows (rows),
     .rec_reserve (rec_reserve), .rec_ready (rec_ready), .rec_valid (rec_valid),
     .rec_trailer (rec_trailer), .rec_data (rec_data),
     .tr_overflow (tr_overflow), .tr_stalls (tr_stalls), .tr_cut (tr_cut),
