@@ -95,8 +95,8 @@ if {[llength [info procs report_reset_noise]] > 0} {
   close $noise
 }
 
-proc route_figures {file} {
-  set out [open $file w]
+proc route_figures {file {access w}} {
+  set out [open $file $access]
   puts $out [format "%-24s %.3f ns" "setup WNS (slow)" [sta::worst_slack -max -scene slow]]
   puts $out [format "%-24s %.3f ns" "setup TNS (slow)" [sta::total_negative_slack -max -scene slow]]
   puts $out [format "%-24s %.3f ns" "hold WNS (fast)" [sta::worst_slack -min -scene fast]]
@@ -114,7 +114,7 @@ route_figures $reports/grt_summary.txt
 set summary [open $reports/grt_summary.txt a]
 puts $summary [format "%-24s %d" "overflow markers" $overflow]
 close $summary
-report_checks -path_delay max -group_path_count 10 -scene slow > $reports/grt_setup.rpt
+report_checks -path_delay max -group_path_count 10 -scene slow -format full_clock_expanded > $reports/grt_setup.rpt
 report_checks -path_delay min -group_path_count 10 -scene fast > $reports/grt_hold.rpt
 report_wire_length -summary -global_route > $reports/grt_wire.rpt
 
@@ -135,15 +135,44 @@ if {$overflow > $grt_overflow_limit} {
 
 # Repair on global routes where the tree's repair left misses. A miss that it can't bring within
 # grt_least_slack also stops the stage.
-if {[sta::worst_slack -max -scene slow] < 0 || [sta::worst_slack -min] < 0} {
+#
+# An incremental route after a repair takes the nets that the repair touched last, round the
+# capacity that the others already hold, so a critical net can come out on a long detour that the
+# repair never timed. In release 2.0 an a22oi_1 output on the way to m_obj_tdata[54] went from
+# 0.11 to 0.27 pF that way, and the stage read -0.72 ns where the repair had seen +0.31 ns. So
+# every round ends with a whole global route, which takes critical nets first by their slack on
+# the incremental routes, and the repair runs again on those routes, up to grt_repair_rounds
+# rounds, until nothing misses.
+if {![info exists grt_repair_rounds]} {
+  set grt_repair_rounds 1
+}
+if {![info exists grt_setup_margin]} {
+  set grt_setup_margin 0.0
+}
+file delete -force $reports/grt_repaired_summary.txt $reports/grt_repaired_setup.rpt
+set round 0
+while {$round < $grt_repair_rounds && ([sta::worst_slack -max -scene slow] < 0 || [sta::worst_slack -min] < 0)} {
+  incr round
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin $grt_setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
-  route_figures $reports/grt_repaired_summary.txt
-  report_checks -path_delay max -group_path_count 10 -scene slow > $reports/grt_repaired_setup.rpt
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  set summary [open $reports/grt_repaired_summary.txt a]
+  puts $summary "repair round $round"
+  close $summary
+  route_figures $reports/grt_repaired_summary.txt a
+  report_checks -path_delay max -group_path_count 10 -scene slow -format full_clock_expanded \
+    > $reports/grt_repaired_setup.rpt
+}
+if {$round > 0} {
+  set summary [open $reports/grt_summary.txt a]
+  puts $summary [format "%-24s %.3f ns after %d repair rounds" "setup WNS repaired" \
+    [sta::worst_slack -max -scene slow] $round]
+  close $summary
 }
 if {[sta::worst_slack -max -scene slow] < $grt_least_slack} {
   write_db $build/grt.odb
