@@ -160,11 +160,15 @@ set port_outputs {s_axis_tready m_range_t* m_obj_t* scan_out*}
 # counted against the cut capacity, so a few hundred markers still find free tracks.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set grt_overflow_limit 300
-# The object records' paths come out of global route short, and the router's extraction and the
-# ECO take them back: with the record registers at their pins and release 1.2's core, one path
-# into m_obj_tdata[54] read -0.72 ns after the global-route repair and +0.12 ns after the ECO, so
-# the stage goes on down to -0.80 ns
-set grt_least_slack -0.80
+# Repair on the global routes runs in rounds (flow/route.tcl). The global routes read the record
+# buffer's long Metal4 and Metal5 wires to the pins heavier than extraction does, and the size-1
+# and size-2 gates that drive them turn this into 0.35 to 0.55 ns of setup, against 0.05 to 0.15 ns
+# on other paths. So the repair aims at the ECO's setup target, which keeps those paths off the
+# stage's worst.
+set grt_repair_rounds 3
+set grt_setup_margin 0.08
+# The stage stops a build that reads more than 0.15 ns short of the final layout's +0.12 ns
+set grt_least_slack -0.03
 
 # Antennas and fill
 set antenna_cell sg13g2_antennanp
