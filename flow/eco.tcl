@@ -16,8 +16,10 @@ if {[file exists flow/$level/reset_tree.tcl]} {
 # shares (percent) of their slew or capacitance limit are mended. The flow extracts nominal wires,
 # while sign-off takes 1.12 times their capacitance at the slow corner and 0.88 at the fast one:
 # it read an SRAM input 8 ps worse in hold and one buffer's load 0.2% over its limit where the
-# flow saw neither.
-set eco_hold_target 0.04
+# flow saw neither. A level may set its own hold target.
+if {![info exists eco_hold_target]} {
+  set eco_hold_target 0.04
+}
 set eco_setup_target 0.08
 set eco_cap_margin 12
 set eco_small_driver_cap 0.300

@@ -101,6 +101,9 @@ set spare_supply VDD_DET
 # ECO: output ports are repaired to their budget less this (ns); sign-off read the object-record
 # outputs 0.148 ns later than the flow in release 1.0 (flow/eco.tcl)
 set eco_port_margin 0.15
+# Sign-off reads hold into the line-buffer SRAMs' data pins 16 to 20 ps below the flow at the fast
+# corner, so the ECO pads every end under this hold slack (ns)
+set eco_hold_target 0.07
 
 # Power estimate for the IR check, mW at the typical corner
 set workload_power 211.0
