@@ -165,8 +165,8 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set grt_overflow_limit 300
 # Repair on the global routes runs in rounds (flow/route.tcl). The global routes read the record
 # buffer's long Metal4 and Metal5 wires to the pins heavier than extraction does, and the size-1
-# and size-2 gates that drive them turn this into 0.35 to 0.55 ns of setup, against 0.05 to 0.15 ns
-# on other paths. So the repair aims at the ECO's setup target, which keeps those paths off the
+# and size-2 gates that drive them turn this into 0.35 to 0.67 ns of setup, against 0.17 ns at
+# most on other paths. So the repair aims at the ECO's setup target, which keeps those paths off the
 # stage's worst.
 set grt_repair_rounds 3
 set grt_setup_margin 0.08
