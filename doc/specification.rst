@@ -710,59 +710,80 @@ was tried on release 2.0's RTL and made 12 gates for 70 bits, leaving 2,932
 bits ungated as late by its estimate, so the gates are placed in the RTL and
 synthesis keeps them.
 
-.. list-table:: DET's clock gates (flops planned from release 2.0's synthesized netlist)
+.. list-table:: DET's clock gates (flops counted by ``scripts/gate_count.py`` on the synthesized netlist; open share over the workload run after reset, and over the stack alone)
    :header-rows: 1
-   :widths: 22 8 40 30
+   :widths: 24 8 30 26 12
 
    * - gate
      - flops
      - registers
      - enable
-   * - ``g_tile[t].u_tile`` tile gate (4)
-     - 718 each
-     - the tile's step, vertical and horizontal sum and row registers
-     - a step from voxel_in, or a valid bit of the tile's pipeline
-   * - range_cfar gate
-     - 5,401
-     - gather, prefix, sweep and stages 1 to 5
-     - a window sum from tile 0, a tag push or emit, the sweep, or a stage
-       valid
-   * - peak_pick gate
+     - open in the workload
+   * - ``g_tile[t].u_tile.u_tile_gate`` (4)
+     - 718, 714, 714, 714
+     - the tile's step, vertical and horizontal sum, row and history
+       registers, and its macros' control
+     - ``step_valid``, or a valid of the tile's pipeline
+     - 97.0% (99.9%)
+   * - ``u_range_cfar.u_cfar_gate``
+     - 5,419
+     - every register of range_cfar
+     - a window sum, a tag push, the sweep, or a stage valid
+     - 97.0% (99.9%)
+   * - ``u_peak_pick.u_peak_gate``
      - 771
-     - block reduction, division, FIFO
-     - a detection block, a stage valid, or a word in the FIFO
-   * - labeler gate
-     - 5,308
-     - label window, find and union pipeline, queue, flag vectors, retirement
-     - a pixel offered, a cut, or the labeler not idle
-   * - object_stats gate
-     - 467
-     - accumulator, queue, addresses, the read and record pipeline
-     - an operation or retirement offered, or the unit not idle (its own
-       ``stats_idle``, which covers the engine and the record pipeline)
-   * - object_out buffer gate
-     - about 560
-     - record buffer, stack-end counters
-     - a place reserved, a record offered, a buffered record, or a stack end
+     - every register of peak_pick
+     - a detection block, a stage valid, the divider busy, or a word in the
+       FIFO
+     - 97.0% (99.9%)
+   * - ``u_labeler.u_unit_gate``
+     - 4,284
+     - every labeler register but the two flag vectors below
+     - a pixel offered, a cut, or the labeler not idle (``lab_idle``)
+     - 92.7%
+   * - ``u_labeler.u_row_gate``
+     - 1,024
+     - the flag vectors ``written_prev`` and ``retiring``
+     - a stack start or a row's retirement start
+     - 0.05%
+   * - ``u_object_stats.u_unit_gate``
+     - 471
+     - every register of object_stats
+     - an operation or retirement offered, or the unit not idle
+       (``stats_idle``, which covers the engine and the record pipeline)
+     - 63.6%
+   * - ``u_object_out.u_buffer_gate``
+     - 511
+     - record buffer, its pointers, the reservation count, the record
+       counters
+     - a place reserved, a record offered, or a record in the buffer
+     - 9.6%
    * - wrapper read gate (18)
-     - 1,088
+     - 64 each (32 for the label store and parent table)
      - each SRAM wrapper's read register (both ports' on the parent table)
-     - a read that the macro did at the last edge, through the port it used:
-       the BIST pins' read while ``bist_en`` is set, else the functional
-       one, held in a free flop with reset
+     - a read that the macro did at the last edge, through the port it used,
+       held in a free flop with reset (``read_issued``)
+     - one read a pixel for the line buffer and label store (25%), not
+       measured
    * - wrapper BIST gate (18)
-     - about 700
+     - 39 each (42 for the parent table)
      - each wrapper's command, compare and signature registers
      - BC_EN on its group's bus, the wrapper's own ``bist_en`` (so that the
        bus's return to zero is loaded), or the compare pipeline busy
-   * - mbist, snapshot, status (det_ctrl)
-     - 137, 39, 96
+     - 0 (open while its group runs in BIST)
+   * - ``u_ctrl`` mbist, snapshot and status gates
+     - 137, 47, 96
      - sequencer, configuration copy, status word
      - the BIST state, the start of a run, a status word to send
+     - 0, at a start, at each status word
 
-That is 48 gates behind which about 17,300 of DET's 17,900 flops stand. The
-final netlist's count is in the RTL freeze table and must be at least 90% of
-DET's flops behind a gate that is closed while DET is idle.
+That is 49 gates over 17,413 of DET's 18,245 synthesized flops (95.4%). Every
+gate is closed in both idle windows, because every term of every enable is a
+valid, a request or a state that a drained DET holds at 0; the idle bench's
+power run and the gate probes bound beside the top bench show it (see
+Verification). In BIST the datapath's gates stay closed and only mbist's gate
+and the running group's wrapper gates open. The count of the final netlist is
+in the RTL freeze table.
 
 These stay on the free clock:
 
@@ -773,11 +794,14 @@ These stay on the free clock:
   m_obj_tready input under 0.10 ns of margin;
 * det_ctrl's state, its synchronizers and the flags that make the gates'
   enables, because they decide when the rest runs;
-* voxel_in's counters, credits, flush state and drain count, because a
-  credit returns from peak_pick in cycles with no beat and no step, and
-  ``datapath_idle`` waits for every credit;
-* object_out's ``stack_done``, a one-cycle pulse that must fall in the
-  cycle after the trailer's handshake, when nothing else loads;
+* all of voxel_in (380 flops): its pin and skid registers, and its counters,
+  credits, flush state and drain count, because a credit returns from
+  peak_pick in cycles with no beat and no step, and ``datapath_idle`` waits
+  for every credit. A gate over its step bus alone (140 flops) was built and
+  left out, since it saved less than 1% of the flops for one more enable;
+* object_out's ``stack_done`` and stack results (71 flops), which load on the
+  trailer's ``m_obj_tready`` handshake, and ``stack_done`` is a one-cycle
+  pulse that must fall in the cycle after it;
 * the SRAM macros' own clock pins, which take no clock power while their
   operation pins are low, so their early branch stays as it is.
 
@@ -790,6 +814,39 @@ the stack and BIST results. The sequencer, the synchronizers, the status
 acknowledge ``sts_ack`` (it falls when the synchronized request falls, with
 no APB access) and ``irq`` (it follows IRQ_STATUS and IRQ_ENABLE one pclk
 cycle after they change, when the APB is already idle) stay free.
+
+.. list-table:: the strip's clock gates (register file, pclk; synthesized top)
+   :header-rows: 1
+   :widths: 14 8 40 38
+
+   * - gate
+     - flops
+     - registers
+     - enable
+   * - answer
+     - 33
+     - PRDATA and PSLVERR's registers
+     - PSEL
+   * - configuration
+     - 54
+     - ROWS, CFAR, FACTOR, RANGE_STEP, DET_ON, IRQ_ENABLE
+     - an accepted write, or the register file in reset
+   * - control
+     - 29
+     - ENABLE, DRAINED, the BIST request, BIST_DONE, BIST_PASS, BIST_FAIL,
+       IRQ_STATUS
+     - a write, a status word, DET's reset, the clamps closing, a power
+       event, or the register file in reset
+   * - result
+     - 71
+     - OBJECTS, OVERFLOW, STALLS and the stack flags
+     - a status word with the stack event
+
+That is 187 of the strip's 210 flops. The 23 free ones are the sequencer (10),
+the synchronizers (10), ``sts_ack``, ``irq`` and PREADY's register. The two
+gates that hold registers with a reset value of 1 also open while the register
+file is in reset, so that a simulation that starts with ``presetn`` already
+low, and no clock edge behind a closed gate, still loads the reset values.
 
 Enable timing
 -------------
