@@ -1276,8 +1276,8 @@ partition and the reset and power-off simulations of the netlists. A later
 change to ``rtl/`` needs a reason from a report, a review or a failing test,
 named in its commit.
 
-The freeze was reopened for five changes and now stands at commit 1197641,
-release 2.0's freeze:
+The freeze was reopened for five changes up to commit 1197641, release 2.0's
+freeze, and for release 3.0's clock gating, which stands at commit 1775600:
 
 .. list-table:: changes after the first freeze
    :header-rows: 1
@@ -1310,6 +1310,30 @@ release 2.0's freeze:
        in place of the operation count that the review of the change showed
        blind to a group run twice (B1); apb_regs sets BIST_FAIL at an
        accepted start (B3) and drops ``cfg_bist`` with ``aresetn`` (B4).
+   * - d2bc9df, cb1fd8c, 72570d9
+     - Each line-buffer tile, range_cfar and peak_pick behind a clock gate of
+       their own (release 3.0, Clock gating). At release 2.0 an idle DET drew
+       131 mW, 65.6% of the workload's power, because every register took
+       aclk in every cycle. range_cfar's ``swept`` is cleared on the edge
+       before each sweep, as the free clock had cleared it between pixels.
+   * - 766b069, f52cb57, 3aa2771
+     - object_out's record buffer, object_stats and the labeler (two gates)
+       behind clock gates, with enables that take each unit's own idle flag
+       (review findings G2, G3).
+   * - 317b07a, e455d75
+     - Each SRAM wrapper's read register and BIST registers behind gates of
+       their own, its BIST operation pins reset (S1), and its own signature of
+       the operations at its macro's BIST pins, so that a wrapper cut from its
+       bus or behind a closed gate fails (release 2.0 review finding B9; G1,
+       G7, G8).
+   * - 73a2c9d, 9ebf83e
+     - voxel_in's step bus was put behind a gate and taken back out: its
+       credits and counters must stay free (G6), and the step bus alone saved
+       140 flops for one more enable that a stuck-open mutant can take (S3).
+   * - 281dc2b, e93623b
+     - The strip's register file behind four gates whose enables are every
+       condition that loads them (S5); ``sts_ack`` and ``irq`` stay free (G4,
+       G5). The two gates over registers that reset to 1 open in reset.
 
 The outcome of a status word in ``test_mode`` after ``presetn`` was settled in
 the interface document without a change to the RTL.
