@@ -8,7 +8,7 @@ IDLE_RUNS  ?= idle bist_cut power_up
 IDLE_CASES ?= tests/cases
 IDLE_FILES  = +incdir+tb $(RTL_FILES) tb/hcfar_tb_load_switch.sv tb/hcfar_idle_tb.sv
 
-.PHONY: sim-idle idle-designs
+.PHONY: sim-idle idle-designs idle-wake
 
 sim-idle:
 	@mkdir -p $(IDLE_DIR)
@@ -34,3 +34,12 @@ idle-designs:
 	  bad = [idle for level, idle in pairs if load(level) != load(idle)]; \
 	  print("\n".join("idle-designs: %s differs from its level beside the bench" % idle for idle in bad) or "idle-designs: both match"); \
 	  sys.exit(1 if bad else 0)'
+
+# When each unit gate opens after idle, against the first beat of the next stack (idle run)
+idle-wake:
+	@mkdir -p $(IDLE_DIR)
+	@$(call simulate_netlist,hcfar_idle_tb,$(IDLE_FILES) tb/hcfar_idle_wake.sv,$(GATE_MODELS),+test=idle +cases=$(IDLE_CASES)) \
+	  > $(IDLE_DIR)/wake.log 2>&1; status=$$?; grep -E "^WAKE" $(IDLE_DIR)/wake.log; \
+	  [ $$status -eq 0 ] && [ "$$(grep -vE '^(- |$$)' $(IDLE_DIR)/wake.log | tail -1)" = "BENCH PASS" ] \
+	    && [ $$(grep -c "opens" $(IDLE_DIR)/wake.log) -eq 18 ] \
+	    || { echo "idle-wake: failed or a gate never opened, log in $(IDLE_DIR)/wake.log" >&2; exit 1; }
