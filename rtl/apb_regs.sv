@@ -208,6 +208,13 @@ module apb_regs
     end
   end
 
+  // Every gate of the register file also opens in reset. The benches run two-state
+  // from time zero, where the reset is low from the start without an edge, so the
+  // registers take their reset values only on a clock.
+  logic in_reset;
+
+  assign in_reset = !prst_n;
+
   // read data and refusal
   // Their clock runs only while psel is high. Both return to 0 on the edge
   // that ends the access phase, with psel still high, so they read 0 between
@@ -216,7 +223,7 @@ module apb_regs
 
   clock_gate u_answer_gate (
     .clk     (pclk),
-    .en      (psel),
+    .en      (psel || in_reset),
     .test_en (scan_en),
     .gclk    (answer_clk)
   );
@@ -232,13 +239,7 @@ module apb_regs
   end
 
   // configuration registers, clocked by accepted writes
-  // This gate and the control gate also open in reset. The benches run two-state
-  // from time zero, where the reset is low from the start without an edge, so
-  // these registers take their reset values, which are not zero, on a clock.
-  logic in_reset;
   logic config_clk;
-
-  assign in_reset = !prst_n;
 
   clock_gate u_config_gate (
     .clk     (pclk),
@@ -345,7 +346,7 @@ module apb_regs
 
   clock_gate u_result_gate (
     .clk     (pclk),
-    .en      (ev_stack),
+    .en      (ev_stack || in_reset),
     .test_en (scan_en),
     .gclk    (result_clk)
   );
