@@ -69,14 +69,21 @@ proc place_clock_gates {} {
   return $moved
 }
 
-# Insertion of each gate's registers and of the free ones, from the level's clock port
-proc report_clock_gates {file clock_port} {
+# Insertion of each gate's registers and of every clock's free ones, from the clock's port. A clock
+# with no register of its own (aclk at the top, which only feeds DET) still gets its row.
+proc report_clock_gates {file} {
   set block [ord::get_db_block]
   set out [open $file w]
   puts $out [format "%-44s %6s %7s %7s %7s %7s" branch flops gate least mean most]
-  set root [[$block findBTerm $clock_port] getNet]
   set rows {}
-  lappend rows [list free $root]
+  foreach clock [all_clocks] {
+    set sources [get_property $clock sources]
+    if {[llength $sources] != 1 || [$block findBTerm [get_full_name [lindex $sources 0]]] eq "NULL"} {
+      error "clock gates: clock [get_name $clock] has no port of its own as its source"
+    }
+    set port [$block findBTerm [get_full_name [lindex $sources 0]]]
+    lappend rows [list "free [get_name $clock]" [$port getNet]]
+  }
   foreach gate [clock_gate_insts] {
     lappend rows [list [$gate getName] [[$gate findITerm GCLK] getNet] $gate]
   }
@@ -85,18 +92,20 @@ proc report_clock_gates {file clock_port} {
     set arrivals {}
     foreach load [clock_loads $net] {
       set inst [$load getInst]
-      if {[string match $::clock_gate_pattern [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+      if {[string match $::clock_gate_pattern [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]
+          || ([info exists ::spare_prefix] && [string match $::spare_prefix* [$inst getName]])} {
         continue
       }
       set pin [get_pins "[$inst getName]/[[$load getMTerm] getName]"]
       lappend arrivals [clock_arrival $pin]
     }
-    if {[llength $arrivals] == 0} {
-      continue
-    }
     set gate_arrival -
     if {$gate ne ""} {
       set gate_arrival [format %.3f [clock_arrival [get_pins "[$gate getName]/CLK"]]]
+    }
+    if {[llength $arrivals] == 0} {
+      puts $out [format "%-44s %6d %7s %7s %7s %7s" $name 0 $gate_arrival - - -]
+      continue
     }
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     puts $out [format "%-44s %6d %7s %7.3f %7.3f %7.3f" $name [llength $arrivals] $gate_arrival \
