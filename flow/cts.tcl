@@ -164,7 +164,12 @@ if {[info exists object_ports]} {
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
-report_clock_gates $reports/cts_clock_gates.txt $clock_port
+
+# Spare flops of anchored clusters with no free leaf beside them, on one of their own
+if {[file exists flow/$level/spare_clocks.tcl]} {
+  source flow/$level/spare_clocks.tcl
+}
+report_clock_gates $reports/cts_clock_gates.txt
 
 # Crosstalk estimate on the reset tree, each flagged net, asked in trials before the repair
 if {[llength [info procs report_reset_noise]] > 0} {

@@ -79,6 +79,13 @@ set spare_supply VDD_AO
 # A change in the strip lands in the register file or the sequencer at its west end, 550 um and
 # more from the grid's clusters, so both get clusters of their own: four flops and 40 gates
 set spare_anchors {u_regs 3 u_seq 1}
+# A fix's flop needs a free pclk leaf with room within 100 um of its cluster. The leaves beside
+# the register file now sit behind its clock gates, so after the tree the anchored clusters' flops
+# that have no such leaf get one of their own (flow/hcfar/spare_clocks.tcl), at the kit's limit of 8
+set spare_clock pclk
+set spare_leaf_reach 100.0
+set spare_leaf_buffer sg13g2_buf_4
+set clock_fanout_limit 8
 
 # ECO: output ports are repaired to their budget less this (ns); sign-off read scan_out[14] short
 # by 0.0013 ns in release 1.0, where the flow read +0.017 ns and its ECO could not size the held
