@@ -70,7 +70,8 @@ proc place_clock_gates {} {
 }
 
 # Insertion of each gate's registers and of every clock's free ones, from the clock's port. A clock
-# with no register of its own (aclk at the top, which only feeds DET) still gets its row.
+# with no register of its own (aclk at the top, which only feeds DET) still gets its row. Guard
+# diodes on a clock net are loads too, so only registers are counted.
 proc report_clock_gates {file} {
   set block [ord::get_db_block]
   set out [open $file w]
@@ -92,7 +93,8 @@ proc report_clock_gates {file} {
     set arrivals {}
     foreach load [clock_loads $net] {
       set inst [$load getInst]
-      if {[string match $::clock_gate_pattern [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]
+      set master [$inst getMaster]
+      if {![$master isSequential] || [string match $::clock_gate_pattern [$master getName]] || [$master isBlock]
           || ([info exists ::spare_prefix] && [string match $::spare_prefix* [$inst getName]])} {
         continue
       }
