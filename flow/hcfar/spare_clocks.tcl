@@ -86,9 +86,11 @@ foreach {hierarchy count} $spare_anchors {
   }
 }
 
-# Each anchor's stranded flops come off their tie onto a leaf buffer at their middle. It hangs on
-# the tap of the free tree, with room under the tree's fanout, that brings the flops nearest the
-# free registers' mean arrival, so that a fix's flop clocks with the logic around it.
+# Each anchor's stranded flops get a leaf buffer at their middle, and the flop nearest it comes
+# off its tie onto the leaf, because a buffer with no register is no leaf. The others stay tied
+# until a fix takes them, so that they draw no clock power. The buffer hangs on the tap of the free
+# tree, with room under the tree's fanout, that brings the flop nearest the free registers' mean
+# arrival, so that a fix's flop clocks with the logic around it.
 set free_pins {}
 foreach leaf $leaves {
   foreach iterm [load_iterms [[[lindex $leaf 0] findITerm X] getNet]] {
@@ -102,9 +104,14 @@ foreach leaf $leaves {
 set target [mean_arrival $free_pins]
 set leaf_index 0
 dict for {hierarchy flops} $stranded {
-  set clock_pins [lmap flop $flops {$flop findITerm CLK}]
-  set x [expr {[tcl::mathop::+ {*}[lmap pin $clock_pins {lindex [iterm_place $pin] 0}]] / [llength $clock_pins]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap pin $clock_pins {lindex [iterm_place $pin] 1}]] / [llength $clock_pins]}]
+  set places [lmap flop $flops {inst_place $flop}]
+  set x [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / [llength $places]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / [llength $places]}]
+  set nearest [lindex [lsort -real -index 1 [lmap flop $flops {
+    lassign [inst_place $flop] flop_x flop_y
+    list $flop [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+  }]] 0 0]
+  set clock_pin [$nearest findITerm CLK]
   set name [format "clkbuf_spare_%d_%s" $leaf_index $spare_clock]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $spare_leaf_buffer] $name]
   $buffer setLocation [dbu $x] [dbu $y]
@@ -112,14 +119,12 @@ dict for {hierarchy flops} $stranded {
   set net [odb::dbNet_create $block [format "clknet_spare_%d_%s" $leaf_index $spare_clock]]
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
-  # The tie nets stay dont_touch for repair; they lose these loads only
-  foreach pin $clock_pins {
-    set tie_net [$pin getNet]
-    $tie_net setDoNotTouch 0
-    $pin disconnect
-    $tie_net setDoNotTouch 1
-    $pin connect $net
-  }
+  # The tie net stays dont_touch for repair; it loses this load only
+  set tie_net [$clock_pin getNet]
+  $tie_net setDoNotTouch 0
+  $clock_pin disconnect
+  $tie_net setDoNotTouch 1
+  $clock_pin connect $net
   global_connect
 
   set taps [lsort -unique [lmap tap [clock_taps $spare_root] {
@@ -136,7 +141,7 @@ dict for {hierarchy flops} $stranded {
     $input disconnect
     $input connect $tap
     estimate_parasitics -placement
-    set error [expr {[mean_arrival [lmap pin $clock_pins {get_pins "[[$pin getInst] getName]/CLK"}]] - $target}]
+    set error [expr {[clock_arrival [get_pins "[$nearest getName]/CLK"]] - $target}]
     if {$best eq "" || abs($error) < abs([lindex $best 1])} {
       set best [list $tap $error]
     }
@@ -144,8 +149,8 @@ dict for {hierarchy flops} $stranded {
   $input disconnect
   $input connect [lindex $best 0]
   set_dont_touch [get_cells $name]
-  puts [format "spare clocks: %d flops beside %s on %s at (%.1f %.1f) um, hung on %s, %+.3f ns from the free registers' %.3f ns" \
-    [llength $flops] $hierarchy $name $x $y [[lindex $best 0] getName] [lindex $best 1] $target]
+  puts [format "spare clocks: %s at (%.1f %.1f) um amid %d flops beside %s, clocking %s, hung on %s, %+.3f ns from the free registers' %.3f ns" \
+    $name $x $y [llength $flops] $hierarchy [$nearest getName] [[lindex $best 0] getName] [lindex $best 1] $target]
   incr leaf_index
 }
 if {$leaf_index > 0} {
