@@ -73,6 +73,9 @@ foreach {hierarchy count} $spare_anchors {
   set places [lmap inst [$block getInsts] {
     expr {[string first $hierarchy. [$inst getName]] == 0 ? [inst_place $inst] : [continue]}
   }]
+  if {[llength $places] == 0} {
+    error "spare clocks: no cell of the design is under $hierarchy"
+  }
   set mean_x [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / [llength $places]}]
   set mean_y [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / [llength $places]}]
   set ranked [lsort -real -index 1 [lmap {number centre} $cluster_centres {
