@@ -115,3 +115,41 @@ proc report_clock_gates {file} {
   }
   close $out
 }
+
+# A leaf buffer far from the registers it drives: the tree builder once left one 450 um from the
+# single flop of its leaf (a BIST compare register in a tile wrapper), which read 209 ps of slew
+# at that flop against sign-off's 150 ps. Each such buffer goes to the middle of its loads, so the
+# long wire moves to the net above, which a larger buffer drives.
+proc pull_clock_leaves {reach} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]] || [$inst isFixed]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      lassign [[$load getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {round($sum_x / [llength $loads])}]
+    set y [expr {round($sum_y / [llength $loads])}]
+    lassign [$inst getLocation] buffer_x buffer_y
+    if {[microns [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]] > $reach} {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  puts "clock tree: $moved leaf buffers pulled to their registers"
+  return $moved
+}

@@ -56,6 +56,9 @@ puts "clock tree: [dict size $macro_pins] macros taken off $clock_port for the r
 # Register tree
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_size $cts_fanout \
   -sink_clustering_max_diameter $cts_cluster_diameter -max_skew $cts_max_skew -max_slew $cts_max_slew
+if {[pull_clock_leaves $clock_leaf_reach] > 0} {
+  detailed_placement
+}
 estimate_parasitics -placement
 
 if {[dict size $macro_pins] > 0} {

@@ -103,6 +103,8 @@ set cts_fanout 7
 set cts_max_skew 0.12
 set cts_max_slew 0.25
 set cts_cluster_diameter 80.0
+# A leaf buffer further than this from the middle of its registers is moved there
+set clock_leaf_reach 100.0
 set early_macros {}
 # DET's clock feed: the RTL's wrapper gives a size-4 buffer, which took 0.26 ns to drive DET's aclk
 # pin and its size-16 root at the slow corner. Every DET output counts that insertion against the

@@ -127,6 +127,8 @@ set cts_max_slew 0.25
 # A leaf cluster spanning the back-to-back statistics macros drove 7 registers on both sides of
 # them at 236 ps of slew at the typical corner; clusters now span at most this many microns
 set cts_cluster_diameter 80.0
+# A leaf buffer further than this from the middle of its registers is moved there
+set clock_leaf_reach 100.0
 set early_macros {RM_IHPSG13_*}
 
 # The macros' clock branch leads their read registers by about 0.4 ns, which the SRAM read path
