@@ -44,3 +44,37 @@ BIST_CUT_COPIES  ?= clean:none:pass gates_closed:gates_closed:fail label_store_c
 bist-cut-copies:
 	@$(PYTHON) scripts/bist_cut_copies.py --out $(BIST_CUT_DIR) --jobs $(UNIT_JOBS) \
 	  $(addprefix --copy ,$(BIST_CUT_COPIES)) $(addprefix --fault ,$(BIST_CUT_FAULTS))
+
+# Mutated copies of the BIST wrappers on the mbist bench, built as the first unit-mbist run (schedule
+# checker bound in, flops starting at 1). Each copy drops one register's reset, and the bench must
+# stop at its reset check, which reads the macros' BIST pins and the wrappers' flags before the first
+# clock edge. A copy is NAME:FILE:REGISTER, and the line "REGISTER <= 1'b0;" of the reset branch
+# must be in FILE exactly once.
+UNIT_MUTANTS_DIR ?= $(UNIT_DIR)/mutants
+UNIT_MUTANTS     ?= label_store_clear_unreset:sram_512x32.sv:bist_clear \
+	tile_men_unreset:sram_512x64.sv:bist_men
+
+.PHONY: unit-mbist-mutants
+
+unit-mbist-mutants:
+	@rm -rf $(UNIT_MUTANTS_DIR) && mkdir -p $(UNIT_MUTANTS_DIR)
+	@for mutant in $(UNIT_MUTANTS); do \
+	  name=$${mutant%%:*}; rest=$${mutant#*:}; file=$${rest%%:*}; register=$${rest#*:}; \
+	  dir=$(UNIT_MUTANTS_DIR)/$$name; mkdir -p $$dir; \
+	  line="      $$register <= 1'b0;"; \
+	  [ "$$(grep -cxF "$$line" rtl/$$file)" = 1 ] \
+	    || { echo "unit-mbist-mutants: $$name: the reset of $$register is not in rtl/$$file exactly once" >&2; exit 1; }; \
+	  grep -vxF "$$line" rtl/$$file > $$dir/$$file; \
+	  rtl="$(foreach file,$(UNIT_MBIST_RTL),$(file))"; rtl=$$(echo " $$rtl " | sed "s| rtl/$$file | $$dir/$$file |"); \
+	  verilator --binary --timing --x-initial unique --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
+	    -Wno-TIMESCALEMOD -j $(UNIT_JOBS) --Mdir $$dir --top-module mbist_tb -o mbist_tb \
+	    $(UNIT_CELL_MODELS) $(SRAM_MODELS) $$rtl tb/hcfar_bist_schedule.sv tb/unit/mbist_tb.sv > $$dir/build.log 2>&1 \
+	    || { tail -20 $$dir/build.log; echo "unit-mbist-mutants: $$name does not build" >&2; exit 1; }; \
+	  $$dir/mbist_tb +verilator+seed+1 +verilator+rand+reset+1 > $$dir/run.log 2>&1; status=$$?; \
+	  grep -m 3 "in reset before any clock edge" $$dir/run.log; \
+	  if [ $$status -ne 0 ] && grep -q "in reset before any clock edge" $$dir/run.log \
+	     && [ "$$(grep -vE '^(- |$$)' $$dir/run.log | tail -1)" != "BENCH PASS" ]; then verdict=killed; else verdict=SURVIVED; fi; \
+	  echo "unit-mbist-mutants $$name ($$register in $$file unreset): $$verdict" | tee -a $(UNIT_MUTANTS_DIR)/summary.txt; \
+	done
+	@! grep -q "SURVIVED$$" $(UNIT_MUTANTS_DIR)/summary.txt \
+	  || { echo "unit-mbist-mutants: a copy passed the bench, logs in $(UNIT_MUTANTS_DIR)" >&2; exit 1; }
