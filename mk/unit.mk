@@ -78,3 +78,28 @@ unit-mbist-mutants:
 	done
 	@! grep -q "SURVIVED$$" $(UNIT_MUTANTS_DIR)/summary.txt \
 	  || { echo "unit-mbist-mutants: a copy passed the bench, logs in $(UNIT_MUTANTS_DIR)" >&2; exit 1; }
+
+# DET's final netlist with the test enable inverted at one BIST wrapper's clock gate, on the scan
+# shift bench: the flops behind that gate then shift only when the gate's own enable happens to be
+# up, and the bench must fail. SCAN_MUTANT_NETLIST may name another netlist of DET.
+SCAN_MUTANT_DIR     ?= $(SIM_DIR)/scan_mutant
+SCAN_MUTANT_GATE    ?= g_tile[1].u_tile.g_macro[0].u_sram.u_bist_gate.u_gate
+SCAN_MUTANT_NETLIST ?= $(FLOW_BUILD)/hcfar_det/$(SCAN_STAGE).v
+
+.PHONY: sim-scan-mutant
+
+sim-scan-mutant:
+	@$(if $(filter command line,$(origin SCAN_MUTANT_NETLIST)),,$(MAKE) --no-print-directory netlist STAGE=$(SCAN_STAGE) LEVEL=hcfar_det)
+	@rm -rf $(SCAN_MUTANT_DIR) && mkdir -p $(SCAN_MUTANT_DIR)
+	@awk -v gate='\\$(SCAN_MUTANT_GATE)' '$$1 == "sg13g2_slgcp_1" && $$2 == gate { found = 1 } \
+	  found == 1 && /\.SCE\(/ { sub(/\.SCE\(/, ".SCE(~"); found = 2 } { print } \
+	  END { exit found == 2 ? 0 : 1 }' $(SCAN_MUTANT_NETLIST) > $(SCAN_MUTANT_DIR)/hcfar_det.v \
+	  || { echo "sim-scan-mutant: no SCE pin of $(SCAN_MUTANT_GATE) in $(SCAN_MUTANT_NETLIST)" >&2; exit 1; }
+	@diff $(SCAN_MUTANT_NETLIST) $(SCAN_MUTANT_DIR)/hcfar_det.v | grep "^>" ; true
+	@flops=$$(grep -c "^ *$(SCAN_CELLS)" $(SCAN_MUTANT_DIR)/hcfar_det.v); \
+	  $(call simulate_netlist,scan_shift_tb,tb/gates/scan_shift_tb.sv $(SCAN_HARNESS_hcfar_det) $(SCAN_MUTANT_DIR)/hcfar_det.v,$(GATE_MODELS),+scan_flops=$$flops +chains=$(SCAN_CHAINS_hcfar_det)) \
+	  > $(SCAN_MUTANT_DIR)/scan.log 2>&1; status=$$?; \
+	  grep "^chain\|^ERROR" $(SCAN_MUTANT_DIR)/scan.log | grep -v "flops$$"; \
+	  if [ $$status -ne 0 ] && grep -q "scan FAIL" $(SCAN_MUTANT_DIR)/scan.log; then \
+	    echo "sim-scan-mutant: SCE of $(SCAN_MUTANT_GATE) inverted: killed"; \
+	  else echo "sim-scan-mutant: SCE of $(SCAN_MUTANT_GATE) inverted: SURVIVED, log in $(SCAN_MUTANT_DIR)" >&2; exit 1; fi
