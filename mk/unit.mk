@@ -103,3 +103,45 @@ sim-scan-mutant:
 	  if [ $$status -ne 0 ] && grep -q "scan FAIL" $(SCAN_MUTANT_DIR)/scan.log; then \
 	    echo "sim-scan-mutant: SCE of $(SCAN_MUTANT_GATE) inverted: killed"; \
 	  else echo "sim-scan-mutant: SCE of $(SCAN_MUTANT_GATE) inverted: SURVIVED, log in $(SCAN_MUTANT_DIR)" >&2; exit 1; fi
+
+# The locked top bench's runs with labeler_root_check bound into the labeler: every run must pass
+# with no join whose winner is not a root in use. A copy is NAME:EXPECT (pass or fail), made from
+# rtl/labeler.sv by tb/unit/labeler_NAME.sed where that file exists, which must change it. The copy
+# that drops new labels from the root set must fail the checker.
+ROOT_CHECK_DIR    ?= $(UNIT_DIR)/root_check
+ROOT_CHECK_RTL    := rtl/hcfar_pkg.sv rtl/sync_2ff.sv rtl/reset_mux.sv rtl/clock_gate.sv rtl/sram_512x64.sv \
+	rtl/sram_512x32.sv rtl/sram_2p_512x16.sv rtl/voxel_in.sv rtl/lb_tile.sv rtl/range_cfar.sv rtl/peak_pick.sv \
+	rtl/range_out.sv rtl/object_stats.sv rtl/object_out.sv rtl/mbist.sv rtl/det_ctrl.sv \
+	rtl/hcfar_det.sv rtl/apb_regs.sv rtl/pwr_seq.sv rtl/det_clamp.sv rtl/port_buf.sv rtl/hcfar.sv
+ROOT_CHECK_RUNS   ?= areset backpressure bist cfar clutter frame labeler overflow power preset reconfig workload
+ROOT_CHECK_COPIES ?= clean:pass set_new_stuck:pass new_root_dropped:fail
+
+.PHONY: labeler-root-check
+
+labeler-root-check:
+	@rm -rf $(ROOT_CHECK_DIR) && mkdir -p $(ROOT_CHECK_DIR)
+	@for copy in $(ROOT_CHECK_COPIES); do \
+	  name=$${copy%%:*}; expect=$${copy#*:}; edit=tb/unit/labeler_$$name.sed; \
+	  dir=$(ROOT_CHECK_DIR)/$$name; mkdir -p $$dir; \
+	  if [ -f $$edit ]; then sed -f $$edit rtl/labeler.sv > $$dir/labeler.sv; \
+	    ! cmp -s rtl/labeler.sv $$dir/labeler.sv \
+	      || { echo "labeler-root-check: $$edit leaves rtl/labeler.sv unchanged" >&2; exit 1; }; \
+	  else cp rtl/labeler.sv $$dir/labeler.sv; fi; \
+	  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --assert -j $(UNIT_JOBS) --Mdir $$dir/obj \
+	    --top-module hcfar_tb -o bench -Itb -Irtl -I. tb/unit/kit_cells.sv $(SRAM_MODELS) $(ROOT_CHECK_RTL) \
+	    $$dir/labeler.sv tb/hcfar_tb_load_switch.sv tb/hcfar_tb.sv tb/unit/labeler_root_check.sv > $$dir/build.log 2>&1 \
+	    || { tail -20 $$dir/build.log; echo "labeler-root-check: $$name does not build" >&2; exit 1; }; \
+	  got=pass; \
+	  for run in $(ROOT_CHECK_RUNS); do \
+	    timeout 900 $$dir/obj/bench +verilator+seed+1 +test=$$run +period_ns=7.843 > $$dir/$$run.log 2>&1; status=$$?; \
+	    summary=$$(grep "^labeler_root_check:" $$dir/$$run.log | tail -1); \
+	    if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$dir/$$run.log && echo "$$summary" | grep -q ", 0 winners"; \
+	    then verdict=pass; else verdict=fail; got=fail; fi; \
+	    echo "  $$name $$run: $$verdict, $${summary:-no checker summary}"; \
+	  done; \
+	  if [ $$got = $$expect ]; then result=as-expected; else result=WRONG; fi; \
+	  echo "labeler-root-check $$name: $$got, expected $$expect, $$result" | tee -a $(ROOT_CHECK_DIR)/summary.txt; \
+	done
+	@! grep -q "WRONG$$" $(ROOT_CHECK_DIR)/summary.txt \
+	  || { echo "labeler-root-check: a copy did not end as expected, logs in $(ROOT_CHECK_DIR)" >&2; exit 1; }

@@ -1,0 +1,2 @@
+# a new label never enters the root set
+/^      root_now\[set_label\] = 1'b1;$/d
