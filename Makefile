@@ -422,7 +422,7 @@ SHORT_hcfar     := top
 SIGNOFF  ?= signoff
 SIGNOFF_CORES ?= 8
 BENCH_CHECKS := lock,design,bench,coverage
-CI_STEPS := ci-model ci-cases ci-formal $(CI_LEVELS:%=ci-bench-%) $(CI_LEVELS:%=ci-mutants-%) \
+CI_STEPS := ci-model ci-cases ci-formal ci-idle $(CI_LEVELS:%=ci-bench-%) $(CI_LEVELS:%=ci-mutants-%) \
 	$(foreach level,$(CI_LEVELS),ci-place-$(level) ci-flow-$(level)) $(CI_LEVELS:%=ci-early-%) \
 	$(CI_LEVELS:%=ci-route-check-%) $(CI_LEVELS:%=ci-layout-%) \
 	$(CI_LEVELS:%=ci-equivalence-%) $(CI_LEVELS:%=ci-equivalence-routed-%) $(CI_LEVELS:%=ci-floorplan-%) \
@@ -464,6 +464,11 @@ ci-cases:
 # Proofs behind the mutant record, each with a mutated copy that must fail
 ci-formal:
 	$(call ci_step,$(MAKE) --no-print-directory formal)
+
+# Idle, BIST-cut and power-up bench on the RTL from an unknown start, and the idle design files held
+# to their levels' own
+ci-idle:
+	$(call ci_step,$(MAKE) --no-print-directory sim-idle idle-designs)
 
 # Bench on the RTL, then mutants once it passes
 $(CI_LEVELS:%=ci-bench-%): ci-bench-%:
