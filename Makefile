@@ -559,6 +559,11 @@ doc-images:
 	  $(OPENROAD) -gui -no_init -no_splash -exit flow/strip_picture.tcl > $(FLOW_BUILD)/hcfar/logs/picture_strip.log 2>&1
 	convert $(FLOW_BUILD)/hcfar/strip_spares.png -colors 64 -set comment "$(DOC_IMAGE_NOTE) (flow/strip_picture.tcl)" \
 	  PNG8:doc/images/hcfar_strip_spares.png
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/hcfar_det/cts.def PICTURE_WIDTH=1600 \
+	  PICTURE=$(FLOW_BUILD)/hcfar_det/gates.png \
+	  $(OPENROAD) -gui -no_init -no_splash -exit flow/gates_picture.tcl > $(FLOW_BUILD)/hcfar_det/logs/picture_gates.log 2>&1
+	convert $(FLOW_BUILD)/hcfar_det/gates.png -resize 1000x -colors 64 -set comment "$(DOC_IMAGE_NOTE) (flow/gates_picture.tcl)" \
+	  PNG8:doc/images/hcfar_det_gates.png
 	$(PYTHON) scripts/gds_picture.py --gds $(FLOW_BUILD)/hcfar/final.gds --width 2400 --out $(FLOW_BUILD)/hcfar/final_gds.png
 	convert $(FLOW_BUILD)/hcfar/final_gds.png -colors 32 -set comment "$(DOC_IMAGE_NOTE) (scripts/gds_picture.py)" \
 	  PNG8:doc/images/hcfar_gds.png
