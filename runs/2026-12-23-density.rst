@@ -217,10 +217,51 @@ ended with exit 0. A copy of DET's run folder whose deck log was cut after its
 first 60 lines failed with ``density: ... does not say that the density deck
 ended``.
 
+Release 3.0
+===========
+
+``make density THREADS=2`` ran on the GDS of the build of commit 4e06815
+(``make signoff``'s flow, 8 threads), DET in 1,433 s and the top in 1,447 s.
+No maximum-density or slit marker at either level, and every marker is a
+minimum shortfall, as on release 2.0. The figures moved by under half a point
+from release 2.0's.
+
+::
+
+    hcfar_det: chip area 7313629 um2, density run 1433 s
+    
+    layer       global %  lowest window %  highest window %  windows
+    Activ          32.00            27.83             37.30       40
+    GatPoly        20.13                -                 -        -
+    Metal1         29.49            26.48             32.95       40
+    Metal2         18.56             9.87             26.88       40
+    Metal3         22.23            13.60             29.97       40
+    Metal4         24.57            16.57             34.36       40
+    Metal5         19.88             5.79             28.63       40
+    TopMetal1      24.63                -                 -        -
+    TopMetal2       0.00                -                 -        -
+    LBE             0.00                -                 -        -
+    
+
+    hcfar: chip area 8102425 um2, density run 1447 s
+    
+    layer       global %  lowest window %  highest window %  windows
+    Activ          29.84            25.07             36.70       40
+    GatPoly        19.18                -                 -        -
+    Metal1         27.13            21.63             33.07       40
+    Metal2         16.86             8.59             27.27       40
+    Metal3         20.21            11.71             31.11       40
+    Metal4         22.36            11.46             34.30       40
+    Metal5         19.88             7.35             30.00       40
+    TopMetal1      26.50                -                 -        -
+    TopMetal2       0.00                -                 -        -
+    LBE             0.00                -                 -        -
+    
+
 Not done
 ========
 
-``make density`` itself ran only on the two small cases. On release 2.0's
+On release 2.0, ``make density`` itself ran only on the two small cases. On release 2.0's
 GDS the runner and both steps of the script ran one by one with the same
 options, because a full ``make density`` takes about 58 minutes at one thread
 and would not have ended in the session. The first run of the make target on
