@@ -597,8 +597,10 @@ gate built as planned would drop.
      - Every register that drives a macro's operation pins or a gate's enable,
        or must read a known value when its gate first opens, has DET's reset or
        stays free.
-     - A new bench that runs a stack after a BIST run cut by ``aresetn`` and
-       after power-up, each against the model
+     - ``tb/hcfar_idle_tb.sv``, runs ``bist_cut`` and ``power_up``, each
+       against the model, from an unknown start (``make sim-idle``, CI's
+       ``ci-idle``), seen failing on wrappers without the reset
+       (``runs/2026-12-23-idle-bench.rst``)
    * - S2
      - Sign-off takes a power workload only from a run of the configuration's
        own bench, and a configuration that includes a level's own takes its
@@ -606,7 +608,8 @@ gate built as planned would drop.
      - high
      - Idle windows come from configurations with a design file of their own
        whose bench is the new idle bench, on the same RTL and netlists.
-     - Sign-off power and ir of the idle configurations
+     - Sign-off power and ir of ``signoff/hcfar_det_idle0.toml``,
+       ``idle1`` and the top's ``hcfar_idle0`` to ``idle2``, in make signoff
    * - S3
      - A gate enable stuck at 1 changes no output. The design's own bench is
        locked and a formal proof does not count at a release, so two such
@@ -615,7 +618,8 @@ gate built as planned would drop.
      - Enables are built from state the unit already has, with few new terms;
        sign-off's mutants run on the gated RTL at its first landing; a survivor
        that leaves a level under its bar stands as a listed miss.
-     - Sign-off's mutant check on the gated RTL
+     - Sign-off's mutant check on the gated RTL: DET 29 of 30, the top 27 of
+       30, with each survivor's answer in ``runs/2026-12-23-mutants-3.0.rst``
    * - S4
      - A gate's 0.27 to 0.41 ns on the object-record branch takes the m_obj
        outputs to between +0.09 and -0.26 ns, under the 0.10 ns bar.
