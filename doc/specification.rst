@@ -1354,3 +1354,15 @@ The power-off simulation runs both levels' netlists with every output of
 DET is off, no output of ``hcfar`` and no strip flop may be unknown, and every
 output that DET drives must read 0. After each power-up the ``small`` case and
 then the ``workload`` case must pass against the reference model.
+
+The clock gates are verified by the benches' own outcomes and by what is bound
+beside them. The idle bench ``hcfar_idle_tb`` runs a stack, 24 us with
+CTRL.ENABLE set and no beat, a stack, 24 us with ENABLE clear, a stack, and 24
+us with DET off and the APB idle, and prints each idle window as figures that
+the power configurations name. Its other runs take a stack after a BIST run cut
+by ``aresetn`` 100 us into group 1, and a stack after power-up, each against
+the model, four-state from an unknown start. Probes bound into ``hcfar_det``
+beside the top bench (``tb/hcfar_gate_probe.sv``, ``tb/hcfar_tb_gate_probe.sv``)
+count each unit gate's open cycles and fail a gated clock that pulses while
+its enable is low. In all 12 runs of the top bench every unit gate was closed
+in every cycle in which DET was drained with no beat offered.
