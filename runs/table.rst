@@ -513,3 +513,23 @@ count is the router's. Area is the core.
      - 0
      - 7.58
      - 2026-12-23-release-2.0
+   * - hcfar_det
+     - 1775600
+     - release 3.0, after the ECO: 49 clock gates placed at their registers, leaf buffers pulled to their flops, global route repaired in rounds (+0.140 ns after one) (ed38f50)
+     - +0.098
+     - 0
+     - +0.070
+     - 214
+     - 0
+     - 7.23
+     - 2026-12-23-clock-gating
+   * - hcfar
+     - 1775600
+     - release 3.0, after the ECO, on that DET: the register file behind four gates, a free pclk leaf beside its spare clusters
+     - +0.504
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 7.58
+     - 2026-12-23-clock-gating
