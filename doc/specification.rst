@@ -785,6 +785,10 @@ Verification). In BIST the datapath's gates stay closed and only mbist's gate
 and the running group's wrapper gates open. The count of the final netlist is
 in the RTL freeze table.
 
+.. image:: images/hcfar_det_gates.png
+   :width: 640
+   :alt: DET at its clock tree stage: range_cfar green, the labeler yellow, the tiles aqua, peak_pick pink, object_stats orange, each clock gate a small cross among its registers
+
 These stay on the free clock:
 
 * the stream-edge registers, which launch the ports or capture a TREADY and
