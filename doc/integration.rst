@@ -103,11 +103,11 @@ for that strategy.
      - 28 x 62.55
      - about 50 mA each
 
-The block's power on the workload run is 199.6 mW on VDD_DET at the typical
-corner (sign-off's power check on the released netlist), 166 mA at 1.2 V, and
-the top with DET counts 200.4 mW. Memory BIST runs its macros in three groups
+The block's power on the workload run is 181.7 mW on VDD_DET at the typical
+corner (sign-off's power check on release 3.0's netlist), 151 mA at 1.2 V, and
+the top with DET counts 182.0 mW. Memory BIST runs its macros in three groups
 (Memory BIST below), and by sign-off's power check on the same netlist and the
-same weighting its highest group draws 186.6 mW, so the workload stays the
+same weighting its highest group draws 69.5 mW, so the workload stays the
 block's highest sustained draw, and the supply to VDD_DET is sized for it.
 
 The split between taps comes from sign-off's static drop solution at the top,
@@ -116,28 +116,28 @@ current, since they meet DET's own VSS pins on its south edge directly.
 VDD_AO's current flows almost all through the west-most tap, next to the
 register file at the strip's west end.
 
-.. list-table:: static drop, percent of 1.2 V, release 2.0
+.. list-table:: static drop, percent of 1.2 V, release 3.0 (the flow's trunk estimate is release 2.0's)
    :header-rows: 1
 
    * - level
      - VDD_DET
      - VSS
      - VDD_AO
-   * - DET at workload power (199.6 mW), sign-off, fed at its pin ends
-     - 0.83
-     - 0.71
+   * - DET at workload power (181.7 mW), sign-off, fed at its pin ends
+     - 0.90
+     - 0.73
      -
    * - top, sign-off (DET's current at its centre)
-     - 0.09
-     - 0.18
-     - 0.09
+     - 0.08
+     - 0.15
+     - 0.03
    * - top trunks, the flow's estimate at 211 mW
      - 0.30
      - 0.62
      - 0.29
    * - both at 1.25 times workload power, with the flow's trunks
-     - 1.41
-     - 1.67
+     - 1.50
+     - 1.69
      - 0.36
 
 The flow's estimate of the top draws DET's current at its pin ends along both
@@ -146,9 +146,67 @@ adds the flow's. The requirement is 2% a rail at 1.25 times the workload's
 power. BIST's groups draw less than the workload, and each group's own drop,
 solved by sign-off on that group's activity, is in Memory BIST below. The drop
 from the chip's bumps or pads to the taps comes on top of the block's own, so
-the chip's grid has what is left of the 2% (0.59% on VDD_DET and 0.33% on VSS
+the chip's grid has what is left of the 2% (0.50% on VDD_DET and 0.31% on VSS
 at 1.25 times the workload). The taps must be fed on TopMetal1 or from
 TopMetal2 above them.
+
+Idle power and clock gating
+===========================
+
+DET is powered but idle for most of the time it is on: at the camera's 50
+stacks a second a stack takes 7.71 ms of every 20 ms. Release 3.0 stops the
+clock of every register group that has nothing to load (specification, Clock
+gating), so an idle DET draws little more than its clock trunk, its free
+stream-edge registers and leakage. The figures below are sign-off's power on
+the final netlist at the typical corner, with the workload's weighting, each
+on its own window. Release 2.0's are of its own final netlist on the same
+windows of the same runs.
+
+.. list-table:: DET's power on VDD_DET, mW
+   :header-rows: 1
+
+   * - window
+     - release 2.0
+     - release 3.0
+   * - workload (``hcfar_tb`` ``test=workload``)
+     - 199.6
+     - 181.7
+   * - idle, CTRL.ENABLE set, no beat offered (idle bench, 20 us)
+     - 131.0
+     - 8.9 (4.9% of the workload)
+   * - idle, CTRL.ENABLE clear (idle bench, 20 us)
+     - 131.0
+     - 8.9 (4.9%)
+   * - BIST, highest group
+     - 186.6
+     - 69.5 (group 1)
+   * - average at 50 stacks a second, DET on and enabled between stacks
+     - 157.5
+     - 75.5
+
+The average is 7.71/20 of the workload's power and 12.29/20 of the idle
+power with ENABLE set. With VDD_DET switched off between stacks the chip would
+save more, but the power-up sequence and the snapshot cost a few hundred
+microseconds, so DET is normally left on and enabled in night modes.
+
+When a stack starts after idle, the gates open in the order the data reaches
+them (``make idle-wake``, on the RTL). The four tiles open 2 cycles after the
+first beat is taken, range_cfar after 5 and peak_pick after 20 cycles, which
+is 9,050 of DET's 18,245 flops. The labeler opens 2,084 cycles (16.3 us)
+later, when the first pixel result arrives one row behind the input, and
+object_stats after 2,164 to 2,684 cycles. The object buffer opens with the
+first record. The units that open in the first 20 cycles hold about three quarters of the
+workload power that sign-off's instance table gives by unit, so the supply sees
+a step of about 110 mA within the first 20 cycles (0.16 us) of a stack, of the
+whole rise from 7.4 mA to 151 mA, and the rest one row later (an estimate from
+the window powers and the unit shares, not a time-resolved analysis). The chip's
+decoupling on VDD_DET must hold the first step, which is about 110 mA
+in 0.16 us.
+
+The strip's register file stands behind four gates over 187 of its 210
+flops. With DET off and the APB idle (idle bench, ``signoff/hcfar_idle2.toml``)
+VDD_AO draws 0.166 mW by sign-off's power at the top (the top's power less
+``u_det``'s), against 0.648 mW on the same window at release 2.0.
 
 Power-up and power-down
 =======================
@@ -521,7 +579,7 @@ run (``signoff/hcfar_det_bist0.toml`` to ``bist2`` for DET, and the top's
 ``signoff/hcfar_bist0.toml`` to ``bist2``, which count ``u_det`` with DET's
 power of the same window):
 
-.. list-table:: BIST's groups against the workload, sign-off, typical corner, release 2.0
+.. list-table:: BIST's groups against the workload, sign-off, typical corner, release 3.0 (release 2.0's in brackets)
    :header-rows: 1
 
    * - activity
@@ -530,29 +588,30 @@ power of the same window):
      - top power mW
      - top drop VDD_DET / VSS / VDD_AO %
    * - workload run
-     - 199.61
-     - 0.831 / 0.712
-     - 200.41
-     - 0.091 / 0.182 / 0.088
+     - 181.72 (199.61)
+     - 0.900 / 0.731
+     - 182.04 (200.41)
+     - 0.083 / 0.147 / 0.030
    * - group 0 (tiles 0 and 3)
-     - 186.57
-     - 0.641 / 0.623
-     - 187.24
-     - 0.085 / 0.190 / 0.093
+     - 69.40 (186.57)
+     - 0.359 / 0.318
+     - 69.66 (187.24)
+     - 0.032 / 0.070 / 0.038
    * - group 1 (tiles 1 and 2)
-     - 186.43
-     - 0.588 / 0.608
-     - 187.10
-     - 0.085 / 0.190 / 0.093
+     - 69.55 (186.43)
+     - 0.313 / 0.267
+     - 69.80 (187.10)
+     - 0.032 / 0.070 / 0.038
    * - group 2 (label store, parent table, statistics)
-     - 176.37
-     - 0.577 / 0.530
-     - 177.04
-     - 0.081 / 0.190 / 0.093
+     - 58.63 (176.37)
+     - 0.207 / 0.186
+     - 58.89 (177.04)
+     - 0.027 / 0.070 / 0.038
 
 Each group's window is about 77 us inside its 80.4 us of the first BIST run,
-which marches the group from its clear cycle to its drain. The highest group
-draws 93.5% of the workload's power on DET, and every group's drop stays
+which marches the group from its clear cycle to its drain. With the datapath's gates
+closed during BIST, the highest group draws 38% of the workload's power on DET
+(93.5% at release 2.0), and every group's drop stays
 within DET's 1.3% and the top's 0.3% a rail. With all 18 macros at once
 release 1.3's BIST drew about 1.47 times the workload (an estimate of the
 layout tool on a window of the same run).
@@ -752,17 +811,99 @@ ordinary scan flops on chain 16. The metal-only stage, its patch-list format
 and the mask comparison stay in the flow for a later change on release 2.0's
 routed top (``eco/README.rst``).
 
+Density and fill
+================
+
+The kit's density rules were run on both levels' unfilled GDS (``make
+density``, the kit's DRC runner in its density mode, ``runs/2026-12-23-density.rst``). No maximum-density rule
+fails at either level, so the chip's fill only has to add material. Every
+marker is a shortfall against a minimum, which is the chip's fill work.
+
+.. list-table:: density of release 3.0's GDS, percent (global, then lowest and highest 800 um window)
+   :header-rows: 1
+
+   * - layer
+     - DET global
+     - DET windows
+     - top global
+     - top windows
+   * - Activ
+     - 32.00
+     - 27.83 to 37.30
+     - 29.84
+     - 25.07 to 36.70
+   * - GatPoly
+     - 20.13
+     - -
+     - 19.18
+     - -
+   * - Metal1
+     - 29.49
+     - 26.48 to 32.95
+     - 27.13
+     - 21.63 to 33.07
+   * - Metal2
+     - 18.56
+     - 9.87 to 26.88
+     - 16.86
+     - 8.59 to 27.27
+   * - Metal3
+     - 22.23
+     - 13.60 to 29.97
+     - 20.21
+     - 11.71 to 31.11
+   * - Metal4
+     - 24.57
+     - 16.57 to 34.36
+     - 22.36
+     - 11.46 to 34.30
+   * - Metal5
+     - 19.88
+     - 5.79 to 28.63
+     - 19.88
+     - 7.35 to 30.00
+   * - TopMetal1
+     - 24.63
+     - -
+     - 26.50
+     - -
+   * - TopMetal2
+     - 0.00
+     - -
+     - 0.00
+     - -
+
+Inside DET, Activ, Metal1 to Metal5 and TopMetal1 fall short of their global
+minimums, and Metal2 to Metal5 fall below 25% in many windows, most of them in
+DET's south half between x = 1,600 and 2,800 um, where the datapath's logic is
+dense in cells but light in wiring. The whole top also falls short on Activ and
+Metal1 in its corner windows, which take in the strip and the empty margins
+east and west of DET. TopMetal2 is the chip's own layer and is empty in the
+block.
+
+Metal1 to Metal5 fill may go anywhere over the standard-cell area, the
+channels, the strip and the margins, at the kit's default fill spacing rather
+than the minimum, to limit the added coupling. Inside the 18 SRAM outlines the
+chip should place no fill on Metal1 to Metal4, since the macros already hold 38
+to 48% there. Metal5 fill may go over them. TopMetal1 fill goes between DET's
+16.8 um east-west straps and beside the top's east and west trunks at 3 um or
+more, and keeps off DET's supply pin ends at its east, west and south edges,
+where the chip's wiring joins. Activ and GatPoly fill is possible only where no
+cell row or macro lies. Fill was not part of sign-off's parasitics, so the
+chip should extract and time again with fill in place, most of all DET's SRAM
+read paths and the port paths with their 0.10 ns margin.
+
 Open items
 ==========
 
-At release 2.0 both levels end SIGNOFF PASS under sign-off's release bars,
-BIST's six group configurations pass power and ir, flat timing passes in every
-mode at both corners, and the hand-off's checks pass
-(``runs/2026-12-23-release-2.0.rst``). ``signoff/pending`` is empty. What
+At release 3.0 both levels end SIGNOFF PASS under sign-off's release bars,
+BIST's six group configurations and the five idle configurations pass power
+and ir, flat timing passes in every mode at both corners, and the hand-off's
+checks pass (``runs/2026-12-23-release-3.0.rst``). ``signoff/pending`` is empty. What
 remains for the chip:
 
-* Neither level's density was checked: metal fill and density are the
-  chip's.
+* Metal fill is the chip's: every density marker of both levels is a
+  shortfall against a minimum (Density and fill above).
 * The kit's extra DRC rules pass inside DET and at the top with DET as a black
   box; the run of the whole deck on the merged GDS, flat, is described in
   ``runs/2026-12-23-extra-rules-flat.rst``, which gives what ran.
