@@ -6,7 +6,7 @@ Neither level has metal fill, so the kit's density rules had not been run on
 either. ``make density`` now runs the kit's DRC runner in its density mode on
 each level's unfilled GDS (``build/flow/LEVEL/final.gds``) and writes each
 layer's figures to ``build/density/LEVEL.txt``. This record gives the method
-and the figures of release 2.0's GDS, read from ``/var/cache/rel20-build``
+and the figures of release 2.0's GDS, read from release 2.0's build folder
 (the clean build of 723c1ad): DET's ``final.gds`` (SHA-256 ``bd08b283...``)
 and the top's ``final.gds`` (``cea5029e...``), the same files as in the
 development build of main.

@@ -109,7 +109,7 @@ window follows the run if the gated RTL moves it. With the names in
 
 We ran DET's two configurations on the development build, whose DET and top
 layouts are byte for byte release 2.0's (``final.def`` and ``synth.v`` have
-the same MD5 as ``/var/cache/rel20-build``), through copies under ``build/``
+the same MD5 as release 2.0's build folder), through copies under ``build/``
 that point ``build`` there::
 
     signoff run build/configs/hcfar_det_idle0.toml -j 2 --out build/so_idle0 --only power,ir

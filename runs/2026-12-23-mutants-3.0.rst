@@ -8,7 +8,7 @@ release. Both levels stay above their bars (DET 29 of 30 and 18 of 20, the top
 27 of 30 and 19 of 20). Two of the survivors are release 2.0's and keep their
 proofs in ``make formal`` (DET 101, ``peak_res_down``, and the top's 26,
 ``voxel_in_rows``). This record answers the five new ones. The reports read
-are those of ``/var/cache/i22-int-build/so_mut_det`` and ``so_mut_top``:
+are those of ``build/so_mut_det`` and ``so_mut_top``:
 
 .. code-block:: text
 
@@ -85,7 +85,7 @@ The copy of ``sram_512x64`` drops the reset in every instance, not in tile 3's
 macro 1 alone, so all sixteen 512x64 macros show (3cfff). Bit 10, tile 3's
 macro 1, is among them, and the bench reads each macro's pins separately. The
 clean RTL passes the same build (``make unit-mbist``, 106 checks, 0 failed).
-Logs are in ``/var/cache/i22-mut-build/unit/mutants``.
+Logs are in ``build/unit/mutants``.
 
 Seen failing: the same target on a copy without the reset of the tiles'
 ``bist_wen`` reports ``SURVIVED`` and fails, and on a register name that is
@@ -119,12 +119,12 @@ final netlist and runs the scan shift bench on it:
    sim-scan-mutant: SCE of g_tile[1].u_tile.g_macro[0].u_sram.u_bist_gate.u_gate inverted: killed
 
 The netlist was DET's views netlist of the integration build
-(``/var/cache/i22-int-build/flow/hcfar_det/hcfar_det.v``, written from its ECO
+(``build/flow/hcfar_det/hcfar_det.v``, written from its ECO
 database, 18,245 scan flops), given as ``SCAN_MUTANT_NETLIST``. The same bench
 on the unchanged netlist passes (``scan PASS: 16 chains, 18245 flops, 64
 alternating bits through each``, run by hand with the same command, log in
-``/var/cache/i22-mut-build/scan_mutant/scan_clean.log``). Logs of the mutated
-copy are in ``/var/cache/i22-mut-build/flow/gates/scan_mutant``. The target
+``build/scan_mutant/scan_clean.log``). Logs of the mutated
+copy are in ``build/flow/gates/scan_mutant``. The target
 stops before simulating when the named gate has no ``SCE`` pin in the netlist,
 which was seen with a gate name that does not exist.
 
@@ -138,7 +138,7 @@ is for a guard of 5, 6 or 7. At the top ``guard`` is DET's configuration
 snapshot, which resets to 0 and loads only ``cfg_guard`` from the register
 file. ``make formal`` proves that ``cfg_guard`` never exceeds 4 after reset
 for any APB master (``apb_guard``), and the copy without the write refusal
-fails that proof (``/var/cache/i22-int-build/formal/summary.txt``, on the same
+fails that proof (``build/formal/summary.txt``, on the same
 RTL). So the mutant can't change an output of the top.
 
 At DET alone ``cfg_guard`` is a port and a guard above 4 can reach the CFAR,
@@ -195,7 +195,7 @@ over 86,909 joins, so on these runs it changes no register. The mutant's copy
 passes as it did in sign-off. The third copy (``tb/unit/labeler_new_root_dropped.sed``)
 is the checker seen failing: every run stops at its first such join, ten of
 them at ``join winner 0 is_root 0 free 0``. Logs are in
-``/var/cache/i22-mut-build/unit/root_check``.
+``build/unit/root_check``.
 
 Not checked
 ===========
