@@ -4,15 +4,18 @@
 // refusal are registered then and shown in the access phase, and an accepted
 // write takes effect at the end of the access phase. Status words from DET
 // are taken on the synchronized request of the four-phase handshake, and
-// only while DET is powered, clamped open and out of reset. The register
-// groups stand behind clock gates that open only on the conditions that load
-// them.
+// only while DET is powered, clamped open and out of reset. DET's reset comes
+// in through the sequencer's pclk flop, so no register here samples aresetn
+// itself. The register groups stand behind clock gates that open only on the
+// conditions that load them.
 module apb_regs
   import hcfar_pkg::*;
 (
   input  logic                pclk,
   input  logic                prst_n,
+  input  logic                cfg_rst_n,
   input  logic                scan_en,
+  input  logic                test_mode,
 
   // APB
   input  logic [11:0]         paddr,
@@ -87,11 +90,31 @@ module apb_regs
   logic [IRQ_W-1:0]       irq_status;
   logic [IRQ_W-1:0]       irq_enable;
 
-  assign cfg_enable = enable;
-  // The request drops with aresetn at once: after a short aresetn pulse DET's
-  // synchronizer could still see a run as requested before this register has
-  // seen the reset, and would start it again.
-  assign cfg_bist = bist_running && !det_in_reset;
+  // ENABLE and the BIST request as DET sees them
+  // Both flops are cleared at once by aresetn (cfg_rst_n, the sequencer's
+  // synchronizer) and follow their registers only while this file sees DET
+  // out of reset. DET therefore starts no run or BIST between aresetn and the
+  // edge at which STATUS.DRAINED stops being held by the reset: after a short
+  // pulse DET leaves reset before this file has seen it, and would otherwise
+  // start again on a request that the reset is about to clear. Every level
+  // they pass lasts at least one pclk cycle, which DET's synchronizer takes.
+  // In test mode DET follows ENABLE directly, since DET's reset then follows
+  // aresetn alone.
+  logic enable_seen;
+  logic bist_seen;
+
+  always_ff @(posedge pclk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      enable_seen <= 1'b0;
+      bist_seen <= 1'b0;
+    end else begin
+      enable_seen <= enable && !det_in_reset;
+      bist_seen <= bist_running && !det_in_reset;
+    end
+  end
+
+  assign cfg_enable = test_mode ? enable : enable_seen;
+  assign cfg_bist = bist_seen;
 
   // status request from DET
   logic req_sync;
@@ -316,9 +339,13 @@ module apb_regs
         bist_fail <= sts_data[25:8];
       end
 
+      // Setting ENABLE starts DET and clearing it asks DET to stop. Either
+      // write clears DRAINED until a status word from an idle DET, which
+      // after a stop is the drained word. DET's reset and the clamps closing
+      // below set it instead where DET sends no word.
       if (enable_write) begin
         enable <= pwdata[0];
-        if (pwdata[0] && !enable) begin
+        if (pwdata[0] != enable) begin
           drained <= 1'b0;
         end
       end

@@ -349,6 +349,10 @@ module det_ctrl
   end
 
   // status word on its own clock gate, stable while sts_req is high
+  // It has no reset: DET's reset clears sts_req at once, and the strip may
+  // still take, in the pclk cycle after, a word that it saw requested before,
+  // so the word must not change under it. The strip reads it only on a
+  // request, which always follows a load.
   logic [STS_W-1:0] word;
   logic             status_clk;
 
@@ -374,12 +378,8 @@ module det_ctrl
     .gclk    (status_clk)
   );
 
-  always_ff @(posedge status_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sts_data <= '0;
-    end else begin
-      sts_data <= word;
-    end
+  always_ff @(posedge status_clk) begin
+    sts_data <= word;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -238,11 +238,24 @@ module hcfar
   logic        det_in_reset;
   logic        clamps_closing;
   logic        power_event;
+  logic        aresetn_sync_n;
+  logic        cfg_rst_n;
+
+  // ENABLE and the BIST request towards DET are cleared by aresetn's
+  // synchronizer, bypassed in test mode like the other resets
+  reset_mux u_cfg_rst_mux (
+    .test_mode  (test_mode_buf),
+    .sync_rst_n (aresetn_sync_n),
+    .raw_rst_n  (aresetn_buf),
+    .rst_n      (cfg_rst_n)
+  );
 
   apb_regs u_regs (
     .pclk           (pclk_buf),
     .prst_n         (prst_n),
+    .cfg_rst_n      (cfg_rst_n),
     .scan_en        (scan_en_buf),
+    .test_mode      (test_mode_buf),
     .paddr          (paddr_buf),
     .psel           (psel_buf),
     .penable        (penable_buf),
@@ -287,7 +300,8 @@ module hcfar
     .clamps_closing (clamps_closing),
     .power_event    (power_event),
     .det_live       (det_live),
-    .det_in_reset   (det_in_reset)
+    .det_in_reset   (det_in_reset),
+    .aresetn_sync_n (aresetn_sync_n)
   );
 
   // always-on chain, not stitched yet

@@ -5,7 +5,9 @@
 // releases the reset last. Power-down asks DET to stop, waits for its stopped
 // flag, then closes the clamps, asserts DET's reset and drops the request.
 // In test mode the request, the clamps and DET's reset no longer depend on
-// the scanned sequencer flops.
+// the scanned sequencer flops. aresetn reaches the sequencer and the register
+// file only through one pclk flop, so each of their registers sees its fall
+// and its rise at the same pclk edge.
 module pwr_seq (
   input  logic       pclk,
   input  logic       prst_n,
@@ -22,7 +24,8 @@ module pwr_seq (
   output logic       clamps_closing,
   output logic       power_event,
   output logic       det_live,
-  output logic       det_in_reset
+  output logic       det_in_reset,
+  output logic       aresetn_sync_n
 );
 
   typedef enum logic [2:0] {
@@ -54,19 +57,34 @@ module pwr_seq (
   );
 
   // aresetn seen in pclk
-  // Asserted at once and released through two stages, so the strip stops
-  // taking status words in the same cycle that DET's reset clears them. The
-  // synchronizer stays in test mode too: its asynchronous clear holds a pulse
-  // shorter than a pclk cycle until the next two edges, where the raw port
-  // could rise again before any strip flop had seen it.
+  // The reset synchronizer is cleared at once by aresetn and released on the
+  // second pclk edge after it rises, so it holds a pulse shorter than a pclk
+  // cycle until at least one edge has passed. It resets the register file's
+  // cfg_enable and cfg_bist flops. One flop on presetn's reset then samples
+  // it: it is the only strip flop whose input changes with the asynchronous
+  // fall, and the sequencer and the register file use its output alone, so
+  // they see aresetn fall at the first or second pclk edge after it and rise
+  // at the third. The synchronizer stays in test mode too: its asynchronous
+  // clear holds a short pulse where the raw port could rise again before any
+  // strip flop had seen it.
   logic aresetn_seen;
 
   sync_2ff u_aresetn_sync (
     .clk   (pclk),
     .rst_n (aresetn),
     .d     (1'b1),
-    .q     (aresetn_seen)
+    .q     (aresetn_sync_n)
   );
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  sg13g2_dfrbp_1 u_aresetn_seen (
+    .CLK     (pclk),
+    .RESET_B (prst_n),
+    .D       (aresetn_sync_n),
+    .Q       (aresetn_seen),
+    .Q_N     ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // sequencer
   state_t state;

@@ -55,7 +55,9 @@ module apb_guard (
   apb_regs dut (
     .pclk           (pclk),
     .prst_n         (prst_n),
+    .cfg_rst_n      (prst_n),
     .scan_en        (1'b0),
+    .test_mode      (1'b0),
     .paddr          (paddr),
     .psel           (psel),
     .penable        (penable),

@@ -82,10 +82,22 @@ module strip_tb;
   logic [STS_W-1:0]    sts_data;
   logic                sts_stopped;
 
+  logic aresetn_sync_n;
+  logic cfg_rst_n;
+
+  reset_mux u_cfg_rst_mux (
+    .test_mode  (test_mode),
+    .sync_rst_n (aresetn_sync_n),
+    .raw_rst_n  (aresetn),
+    .rst_n      (cfg_rst_n)
+  );
+
   apb_regs u_regs (
     .pclk           (pclk),
     .prst_n         (prst_n),
+    .cfg_rst_n      (cfg_rst_n),
     .scan_en        (scan_en),
+    .test_mode      (test_mode),
     .paddr          (paddr),
     .psel           (psel),
     .penable        (penable),
@@ -130,7 +142,8 @@ module strip_tb;
     .clamps_closing (clamps_closing),
     .power_event    (power_event),
     .det_live       (det_live),
-    .det_in_reset   (det_in_reset)
+    .det_in_reset   (det_in_reset),
+    .aresetn_sync_n (aresetn_sync_n)
   );
 
   det_clamp #(
