@@ -573,3 +573,4 @@ doc-images:
 include mk/signoff.mk mk/handoff.mk mk/bist.mk mk/formal.mk
 include mk/power.mk mk/eco.mk mk/masks.mk mk/timing_table.mk mk/unit.mk
 include mk/extra_drc.mk mk/idle.mk mk/density.mk
+include mk/drained.mk
