@@ -422,7 +422,7 @@ SHORT_hcfar     := top
 SIGNOFF  ?= signoff
 SIGNOFF_CORES ?= 8
 BENCH_CHECKS := lock,design,bench,coverage
-CI_STEPS := ci-model ci-cases ci-formal ci-idle $(CI_LEVELS:%=ci-bench-%) $(CI_LEVELS:%=ci-mutants-%) \
+CI_STEPS := ci-model ci-cases ci-formal ci-idle ci-aresetn $(CI_LEVELS:%=ci-bench-%) $(CI_LEVELS:%=ci-mutants-%) \
 	$(foreach level,$(CI_LEVELS),ci-place-$(level) ci-flow-$(level)) $(CI_LEVELS:%=ci-early-%) \
 	$(CI_LEVELS:%=ci-route-check-%) $(CI_LEVELS:%=ci-layout-%) \
 	$(CI_LEVELS:%=ci-equivalence-%) $(CI_LEVELS:%=ci-equivalence-routed-%) $(CI_LEVELS:%=ci-floorplan-%) \
@@ -469,6 +469,12 @@ ci-formal:
 # to their levels' own
 ci-idle:
 	$(call ci_step,$(MAKE) --no-print-directory sim-idle idle-designs)
+
+# The strip's view of aresetn: DRAINED across aresetn and a stop on the RTL, and aresetn's fall
+# sampled flop by flop on the strip's netlist. Their runs on release 3.0's RTL, where they must fail
+# (sim-drained-before, sim-aresetn-before), need the repository's history and stay out of CI.
+ci-aresetn:
+	$(call ci_step,$(MAKE) --no-print-directory sim-drained sim-aresetn)
 
 # Bench on the RTL, then mutants once it passes
 $(CI_LEVELS:%=ci-bench-%): ci-bench-%:
