@@ -273,9 +273,10 @@ pending output before it reports stopped. A receiver that holds its TREADY low
 keeps the sequencer in STOPPING. Asserting ``aresetn`` ends that wait: DET is
 then cleared and the sequencer goes on to close the clamps.
 
-A write to POWER while the sequencer is between states is taken when it
-reaches ON or OFF. The register file, the result registers and IRQ_STATUS stay
-valid through any number of power cycles.
+DET_ON cleared in WAIT_ACK_LOW or WAIT_ACK returns the sequencer to OFF at
+once; any other change is taken when it reaches ON or OFF. The register file,
+the result registers and IRQ_STATUS stay valid through any number of power
+cycles.
 
 Outputs while DET is clamped
 ----------------------------
@@ -411,9 +412,10 @@ Clocks and port budgets
 
 ``aclk`` and ``pclk`` are asynchronous to each other, and the block crosses
 between them only through its own synchronizers and handshakes, so the chip
-needs no relation between them. Hold uncertainty is 50 ps. The chip's clock
-tree ends at the ``aclk`` and ``pclk`` ports; the block's own trees start
-there (DET's aclk insertion is 1.7 to 1.9 ns at the slow corner, already
+needs no relation between them. ``aclk`` may stop while POWER_STATE reads
+OFF, and the registers then work as usual. Hold uncertainty is 50 ps. The
+chip's clock tree ends at the ``aclk`` and ``pclk`` ports; the block's own
+trees start there (DET's aclk insertion is 1.7 to 1.9 ns at the slow corner, already
 inside the budgets below).
 
 .. list-table:: port budgets, outside the block, from the clock edge at its port

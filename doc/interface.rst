@@ -559,7 +559,8 @@ Access rules
      - refused when
    * - ROWS, CFAR, FACTOR, RANGE_STEP
      - ENABLE is 1, or STATUS.DRAINED is 0, or the value is out of range
-       (ROWS 0 or over 480, N 0 or over 8, G over 4, MODE 3)
+       (ROWS 0 or over 480, N 0 or over 8, G over 4, MODE 3), judged on the
+       fields alone; other bits are ignored
    * - CTRL with ENABLE 1
      - STATUS.DRAINED is 0 while ENABLE is 0 (a stop request still in
        progress), or POWER_STATE is not ON, or BIST is running
@@ -567,8 +568,9 @@ Access rules
      - ENABLE is 1, STATUS.DRAINED is 0, POWER_STATE is not ON, or BIST is
        already running
    * - POWER
-     - never refused; a request that changes DET_ON while the sequencer is
-       between states is taken when it reaches OFF or ON
+     - never refused. DET_ON cleared in WAIT_ACK_LOW or WAIT_ACK returns the
+       sequencer to OFF at once; any other change is taken when it reaches ON
+       or OFF
 
 Clearing ENABLE is a request to stop. It is always accepted, and DET reports
 the end of it with a status word whose ``drained`` bit is set.
@@ -632,9 +634,13 @@ Where requests meet
        since ``det_pwr_req`` stays high), and the word is lost if DET is
        reset first, by aresetn or by leaving ``test_mode`` with the
        sequencer OFF
+   * - stack end and stop end together
+     - one status word or two, so IRQ_STATUS.STACK_DONE and DRAINED may be
+       set in the same pclk cycle or in two
    * - both outputs stalled
      - DET stops accepting beats once its queues are full; no word or record
-       is lost, and the input resumes when either output moves again
+       is lost, and the input resumes when the output whose queue is full
+       moves again
    * - both ports of the parent table on one address
      - never a write from both; a read of an address written in the same
        cycle returns the old value and is not used by the labeler
@@ -646,4 +652,5 @@ Where requests meet
    * - stream beat in the first cycle after aresetn
      - not accepted: TREADY stays low until DET has left reset and is enabled
    * - POWER written during a power-up or power-down
-     - the new value is taken when the sequencer reaches ON or OFF
+     - DET_ON cleared in WAIT_ACK_LOW or WAIT_ACK returns the sequencer to OFF
+       at once; any other change is taken when it reaches ON or OFF

@@ -38,12 +38,12 @@ pixel.
    * - 8
      - 4
      - 983,040
-     - 985,092
+     - 985,093
      - 129.4
    * - 4
      - 8
      - 1,966,080
-     - 1,970,184
+     - 1,970,185
      - 64.7
 
 The trial synthesis of the partition gave 102,512 cells at L = 8 and 82,214
@@ -52,7 +52,8 @@ nearest the planned 100,000 cells, and the labeler keeps its pace there, so
 ``LANES`` is 8. Both beat the camera's 50 stacks a second. The flush pass runs after the
 last beat of each stack: one row of 512 pixels with zero input and one more
 pixel slot that pushes out pixel 511 of the last row, 2,052 cycles at L = 8.
-TREADY stays low during it. This costs 0.2% of the rate, and
+TREADY stays low for 2,053 cycles after the last beat at L = 8 (the flush pass
+and the cycle that issues the last beat). This costs 0.2% of the rate, and
 it keeps the framing of a stack independent of the next one.
 
 The workload figure ``cycles_per_kpixel`` is the number of cycles from the
@@ -484,7 +485,8 @@ been taken, the stack completes normally. Otherwise DET stops accepting beats,
 lets the range words and object records already formed leave, drops the rest
 of the stack and sends a trailer with ``cut`` set. A cut stack's range map
 ends after the last word whose input was complete (the word for pixel x-1 of
-row r-1 needs input pixel x of row r), with no TLAST on the partial row, and
+row r-1 needs input pixel x of row r, and the word for pixel 511 of row r-1
+needs input pixel 0 of row r+1), with no TLAST on the partial row, and
 beats already accepted count as taken. Once the trailer has left,
 DET sends a status word with ``drained`` and ``ev_drain`` set. Re-enabling,
 configuration writes and BIST stay refused until then, so a stack's last row
@@ -666,8 +668,9 @@ Status handshake
 ----------------
 
 DET sends a status word at the end of each stack, each BIST run and each stop
-request. The handshake is four-phase with request low as idle: DET raises
-``sts_req`` with ``sts_data`` stable, the strip captures the word on the
+request that finds DET enabled; a power-down of a disabled DET sends none. The
+handshake is four-phase with request low as idle: DET raises ``sts_req`` with
+``sts_data`` stable, the strip captures the word on the
 synchronized request and raises ``sts_ack``, DET drops the request on the
 synchronized acknowledge, and the strip drops the acknowledge. A request that
 is low never changes a register, so a reset of DET or closed clamps cannot
