@@ -203,7 +203,7 @@ the window powers and the unit shares, not a time-resolved analysis). The chip's
 decoupling on VDD_DET must hold the first step, which is about 110 mA
 in 0.16 us.
 
-The strip's register file stands behind four gates over 187 of its 210
+The strip's register file stands behind four gates over 187 of its 213
 flops. With DET off and the APB idle (idle bench, ``signoff/hcfar_idle2.toml``)
 VDD_AO draws 0.166 mW by sign-off's power at the top (the top's power less
 ``u_det``'s), against 0.648 mW on the same window at release 2.0.
@@ -329,11 +329,12 @@ synchronizers. They can be used alone.
    * - ``aresetn``
      - DET only. The stack in flight is lost and every TREADY and TVALID drops
        while it is asserted. Registers and the last status keep their values,
-       and STATUS.DRAINED is set within two pclk edges.
-     - an APB access completes normally (the registers do not see
-       ``aresetn``). A stream beat is not taken until DET has left reset and
-       is enabled; with ENABLE still set, DET takes a new configuration
-       snapshot and waits for the next TUSER.
+       and STATUS.DRAINED is set within two pclk edges (three when the fall
+       meets the first edge's setup window).
+     - an APB access completes normally (``aresetn`` resets no register). A
+       stream beat is not taken until DET has left reset and is enabled; with
+       ENABLE still set, DET takes a new configuration snapshot once the
+       strip has seen the release, and waits for the next TUSER.
    * - power-up
      - DET is held in reset until after its clamps open
      - as after ``aresetn``

@@ -534,8 +534,11 @@ and sets every bit of BIST_FAIL, so a run that ends without its status word
 reads as failed.
 Writes to read-only registers are ignored without PSLVERR, and BIST reads as
 zero. An interrupt event wins over a W1C clear of the same bit in the same
-cycle. STATUS.DRAINED is also cleared by the strip itself when ENABLE is
-written to 1, and set by it when the sequencer closes the clamps. BIST_DONE
+cycle. STATUS.DRAINED is also cleared by the strip itself by a write that
+changes ENABLE, from 0 to 1 or from 1 to 0; a write of the value that ENABLE
+already holds leaves it. The strip sets DRAINED while it sees DET held in reset
+by aresetn and when the sequencer closes the clamps, and these win over a write
+in the same cycle. BIST_DONE
 stays set once a BIST run has ended, until the next start. IRQ_STATUS bits are
 set by the status word's events (STACK_DONE by ``ev_stack``, BIST_DONE by
 ``ev_bist``, DRAINED by ``ev_drain``, FRAME_ERROR by ``ev_stack`` with
@@ -572,8 +575,9 @@ Access rules
        sequencer to OFF at once; any other change is taken when it reaches ON
        or OFF
 
-Clearing ENABLE is a request to stop. It is always accepted, and DET reports
-the end of it with a status word whose ``drained`` bit is set.
+Clearing ENABLE is a request to stop. It is always accepted and clears
+STATUS.DRAINED, and DET reports the end of the stop with a status word whose
+``drained`` bit is set, which sets DRAINED again.
 
 Where requests meet
 -------------------
@@ -616,8 +620,9 @@ Where requests meet
        stream receivers in reset
    * - aresetn alone during a stack
      - DET is cleared, all TREADY and TVALID drop, the stack is lost;
-       registers and the last status keep their values. DET then reports
-       DRAINED
+       registers and the last status keep their values. The strip sets
+       STATUS.DRAINED; DET sends no status word, so IRQ_STATUS.DRAINED is not
+       set by aresetn
    * - aresetn pulse shorter than a pclk cycle, in func or ``test_mode``
      - as a longer aresetn: DET is cleared and STATUS.DRAINED reads 1
        (timing in the specification's reset section)
@@ -648,7 +653,7 @@ Where requests meet
      - PREADY is low until the register file leaves reset, then the access
        completes normally
    * - APB access in the first cycle after aresetn
-     - completes normally; the registers do not see aresetn
+     - completes normally; aresetn resets no register
    * - stream beat in the first cycle after aresetn
      - not accepted: TREADY stays low until DET has left reset and is enabled
    * - POWER written during a power-up or power-down

@@ -461,11 +461,15 @@ signal, each bounded to one aclk period.
      - four-phase handshake, each through a two-stage synchronizer
    * - ``sts_data``
      - aclk to pclk
-     - qualified: held while ``sts_req`` is high, captured on the synchronized
-       request
-   * - ``sts_stopped``, ``det_pwr_ack``, ``aresetn``
+     - qualified: held while ``sts_req`` is high and through DET's reset,
+       captured on the synchronized request
+   * - ``sts_stopped``, ``det_pwr_ack``
      - to pclk
      - two-stage synchronizer in the strip
+   * - ``aresetn``
+     - to pclk
+     - reset synchronizer in the strip, sampled by one pclk flop
+       (``u_aresetn_seen``) whose output alone the strip's logic reads
    * - ``aresetn``, ``presetn``, ``det_rst_n``
      - reset
      - asserted asynchronously, released through a reset synchronizer
@@ -488,9 +492,13 @@ ends after the last word whose input was complete (the word for pixel x-1 of
 row r-1 needs input pixel x of row r, and the word for pixel 511 of row r-1
 needs input pixel 0 of row r+1), with no TLAST on the partial row, and
 beats already accepted count as taken. Once the trailer has left,
-DET sends a status word with ``drained`` and ``ev_drain`` set. Re-enabling,
-configuration writes and BIST stay refused until then, so a stack's last row
-is always computed with the configuration it started with.
+DET sends a status word with ``drained`` and ``ev_drain`` set. The write that
+clears ENABLE also clears STATUS.DRAINED, whatever it read before, and the
+drained word sets it again. Re-enabling, configuration writes and BIST stay
+refused until then, so a stack's last row is always computed with the
+configuration it started with. Where DET sends no word, because the strip sees
+it held in reset by ``aresetn`` or the sequencer closes the clamps, the strip
+sets DRAINED itself.
 
 Reset of one domain alone
 -------------------------
@@ -498,19 +506,28 @@ Reset of one domain alone
 ``aresetn`` alone clears DET. The stack in flight is lost, every TREADY and
 TVALID of the streams drops while it is asserted, and the registers and the
 last status keep their values. The strip sees the reset through a synchronizer
-and sets STATUS.DRAINED. When it is released with ENABLE still set, DET takes a
-new snapshot as it starts and waits for the next TUSER.
+and sets STATUS.DRAINED. DET sends no status word for it, so IRQ_STATUS.DRAINED
+is not set by ``aresetn``. When it is released with ENABLE still set, DET takes
+a new snapshot as it starts and waits for the next TUSER.
 
 A short pulse on ``aresetn`` has the same effect as a long one, in func and
 in ``test_mode`` alike, provided it meets the minimum pulse width of the kit's
 reset flops. The strip's synchronizer for ``aresetn`` is cleared
 asynchronously in both modes, so it holds a pulse that falls and rises between
-two pclk edges. STATUS.DRAINED is set within two pclk rising edges after
-``aresetn`` falls, so a read of STATUS whose setup phase ends on a later edge
-returns DRAINED as 1. The strip takes no status word until it has seen
-``aresetn`` high at two pclk rising edges. For example, a 3 ns pulse between
-two pclk edges during a stop, after ENABLE was cleared and before DET
-reported drained, leaves DRAINED at 1, and ENABLE can be set again.
+two pclk edges. One pclk flop samples the synchronizer, and the sequencer and
+the register file read that flop alone, so every register of the strip sees
+the fall at the same edge: the first pclk rising edge after it, or the second
+when the fall lands inside the first edge's setup window. STATUS.DRAINED is
+set on the edge after that, within two pclk rising edges of the fall (three in
+that case), so a read of STATUS whose setup phase ends on a later edge returns
+DRAINED as 1. A status word that DET requested before the fall can still be
+taken in that time, whole, because DET holds ``sts_data`` through its own
+reset. The strip sees the rise at the third pclk rising edge after it. Until
+then it takes no status word and passes neither ENABLE nor a BIST request to
+DET, so DET starts nothing while STATUS.DRAINED is held at 1 by the reset. For
+example, a 3 ns pulse between two pclk edges during a stop, after ENABLE was
+cleared and before DET reported drained, leaves DRAINED at 1, and ENABLE can
+be set again.
 
 ``presetn`` alone resets the registers and the sequencer, whose reset state is
 OFF. It stops DET at once: its clamps close, DET's reset is asserted, the
@@ -531,9 +548,12 @@ after the sequencer's flop. The sequencer's scanned flops then cannot touch
 DET or its supply during shift. The test procedure raises ``test_mode``,
 waits for ``det_pwr_ack`` and only then shifts. DET then leaves a reset as
 soon as ``aresetn`` rises, and a pulse shorter than an aclk cycle clears it.
-The strip's view of ``aresetn`` keeps its synchronizer, as above, because it
-clears no flop and only gates the status handshake and STATUS.DRAINED. The
-outcome of a status word in ``test_mode`` is given in the interface document.
+The strip's view of ``aresetn`` keeps its synchronizer and sampling flop, as
+above, for the status handshake, STATUS.DRAINED and the sequencer. The two
+flops that pass ENABLE and the BIST request to DET are cleared by ``aresetn``
+itself in ``test_mode``, and DET takes ENABLE from the register there, so it
+starts as soon as it has left reset. The outcome of a status word in
+``test_mode`` is given in the interface document.
 
 .. list-table:: timing modes
    :header-rows: 1
@@ -849,11 +869,13 @@ cycle after they change, when the APB is already idle) stay free.
      - OBJECTS, OVERFLOW, STALLS and the stack flags
      - a status word with the stack event
 
-That is 187 of the strip's 210 flops. The 23 free ones are the sequencer (10),
-the synchronizers (10), ``sts_ack``, ``irq`` and PREADY's register. The two
-gates that hold registers with a reset value of 1 also open while the register
-file is in reset, so that a simulation that starts with ``presetn`` already
-low, and no clock edge behind a closed gate, still loads the reset values.
+That is 187 of the strip's 213 flops. The 26 free ones are the sequencer (10),
+the synchronizers (10), the flop that samples ``aresetn``'s synchronizer, the
+two that pass ENABLE and the BIST request to DET, ``sts_ack``, ``irq`` and
+PREADY's register. The two gates that hold registers with a reset value of 1
+also open while the register file is in reset, so that a simulation that
+starts with ``presetn`` already low, and no clock edge behind a closed gate,
+still loads the reset values.
 
 Enable timing
 -------------
@@ -1284,7 +1306,8 @@ change to ``rtl/`` needs a reason from a report, a review or a failing test,
 named in its commit.
 
 The freeze was reopened for five changes up to commit 1197641, release 2.0's
-freeze, and for release 3.0's clock gating, which stands at commit 1775600:
+freeze, for release 3.0's clock gating at commit 1775600, and for release
+3.1's view of ``aresetn`` in the strip, which stands at commit 1b70386:
 
 .. list-table:: changes after the first freeze
    :header-rows: 1
@@ -1341,6 +1364,15 @@ freeze, and for release 3.0's clock gating, which stands at commit 1775600:
      - The strip's register file behind four gates whose enables are every
        condition that loads them (S5); ``sts_ack`` and ``irq`` stay free (G4,
        G5). The two gates over registers that reset to 1 open in reset.
+   * - 1b70386
+     - The strip's registers see ``aresetn`` through one pclk flop that
+       samples its synchronizer, DET holds ``sts_data`` through its reset,
+       ENABLE and the BIST request reach DET only while the strip sees DET out
+       of reset, and a write that clears ENABLE clears STATUS.DRAINED
+       (release 3.1). The raw view fed the sequencer's next state and the
+       register file's capture, so a fall at a pclk edge could skip CLOSED and
+       leave ENABLE set, or take half a status word, and with ENABLE kept set
+       through ``aresetn`` a stop found DRAINED already 1.
 
 The outcome of a status word in ``test_mode`` after ``presetn`` was settled in
 the interface document without a change to the RTL.
@@ -1373,3 +1405,16 @@ beside the top bench (``tb/hcfar_gate_probe.sv``, ``tb/hcfar_tb_gate_probe.sv``)
 count each unit gate's open cycles and fail a gated clock that pulses while
 its enable is low. In all 12 runs of the top bench every unit gate was closed
 in every cycle in which DET was drained with no beat offered.
+
+The strip's view of ``aresetn`` has two benches of its own. The DRAINED bench
+``hcfar_drained_tb`` (``make sim-drained``) runs a stop after an ``aresetn``
+pulse with ENABLE kept set, and 204 orders of the write that clears ENABLE
+against an ``aresetn`` pulse, each followed by a stack against the model. A
+simulation cannot show a flop sampling a changing input, so the sampling bench
+``hcfar_aresetn_tb`` (``make sim-aresetn``) runs the strip's synthesized
+netlist with cell models of its own: a flop or clock gate whose input changed
+just before a pclk edge takes the old or the new value on its own. Its 64
+trials of each run drop ``aresetn`` at such an edge, once in a power-down held
+in STOPPING and once as the strip takes a status word, and check that CLOSED
+is passed, ENABLE cleared and no word taken in part. Both benches fail on
+release 3.0's RTL (``make sim-drained-before``, ``make sim-aresetn-before``).
