@@ -162,9 +162,11 @@ set port_inputs {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser m_range_t
 set port_outputs {s_axis_tready m_range_t* m_obj_t* scan_out*}
 
 # Global route: capacity cuts by layer, and what goes on to detailed routing. Overflow is
-# counted against the cut capacity, so a few hundred markers still find free tracks.
+# counted against the cut capacity, so a few hundred markers still find free tracks. Release
+# 3.1's netlist read 322 in the east column by object_stats and object_out, every edge with free
+# tracks by the router's own count, and routed clean.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set grt_overflow_limit 300
+set grt_overflow_limit 400
 # Repair on the global routes runs in rounds (flow/route.tcl). The global routes read the record
 # buffer's long Metal4 and Metal5 wires to the pins heavier than extraction does, and the size-1
 # and size-2 gates that drive them turn this into 0.35 to 0.67 ns of setup, against 0.17 ns at
