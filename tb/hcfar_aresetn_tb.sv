@@ -4,10 +4,6 @@
 
 module hcfar_aresetn_tb;
 
-  localparam int PIXELS = 512;
-  localparam real ACLK_NS = 7.843;
-  localparam real PCLK_NS = 20.0;
-
   // The marker comes 1 ps before aresetn falls, and a strip cell picks at a
   // clock edge up to W = 100 ps after the marker. The fall comes 30, 10, 50,
   // 70 or 90 ps before the pclk edge, the next offset each trial.
@@ -16,123 +12,23 @@ module hcfar_aresetn_tb;
   localparam real FALL_OFFSETS_NS[5] = '{0.030, 0.010, 0.050, 0.070, 0.090};
   localparam real ARESET_HOLD_NS = 200.0;
 
-  // register map
-  localparam logic [11:0] REG_CTRL = 12'h000;
-  localparam logic [11:0] REG_ROWS = 12'h004;
-  localparam logic [11:0] REG_CFAR = 12'h008;
-  localparam logic [11:0] REG_FACTOR = 12'h00C;
-  localparam logic [11:0] REG_RANGE_STEP = 12'h010;
-  localparam logic [11:0] REG_POWER = 12'h014;
-  localparam logic [11:0] REG_POWER_STATE = 12'h018;
-  localparam logic [11:0] REG_STATUS = 12'h020;
-  localparam logic [11:0] REG_OBJECTS = 12'h028;
-  localparam logic [11:0] REG_OVERFLOW = 12'h02C;
-  localparam logic [11:0] REG_STALLS = 12'h030;
-  localparam logic [11:0] REG_IRQ_STATUS = 12'h034;
-
-  localparam int ST_DRAINED = 0;
-  localparam logic [31:0] ST_STACK_BITS = 32'h38;
-  localparam int IRQ_STACK_DONE = 0;
-  localparam int IRQ_POWER = 3;
-  localparam int IRQ_FRAME_ERROR = 4;
-  localparam int IRQ_OVERFLOW = 5;
-  localparam logic [31:0] IRQ_ALL = 32'h3F;
-  localparam logic [2:0] PS_OFF = 3'd0;
-  localparam logic [2:0] PS_ON = 3'd4;
-  localparam logic [2:0] PS_STOPPING = 3'd5;
-  localparam logic [2:0] PS_CLOSED = 3'd6;
-
   localparam string CASE_STOPPING = "small";
   localparam string CASE_CAPTURE = "overflow";
 
+  localparam int ERRORS_SHOWN = 60;
+
   // run options
   string test_name = "stopping";
-  string case_root = "tests/cases";
   int trials = 48;
   int unsigned sample_seed = 1;
+
+  // pclk at exactly 20 ns keeps its edges on the 1 ps grid, where the falls aim
+  real pclk_period_ns = 20.0;
   real time_limit_ns;
 
-  int errors = 0;
   int failed_trials = 0;
 
-  // ports
-  logic aclk = 1'b0;
-  logic aresetn = 1'b1;
-  logic [95:0] s_axis_tdata = '0;
-  logic s_axis_tvalid = 1'b0;
-  logic s_axis_tready;
-  logic s_axis_tlast = 1'b0;
-  logic s_axis_tuser = 1'b0;
-  logic [31:0] m_range_tdata;
-  logic m_range_tvalid;
-  logic m_range_tready = 1'b1;
-  logic m_range_tlast;
-  logic m_range_tuser;
-  logic [127:0] m_obj_tdata;
-  logic m_obj_tvalid;
-  logic m_obj_tready = 1'b1;
-  logic m_obj_tlast;
-  logic pclk = 1'b0;
-  logic presetn = 1'b1;
-  logic [11:0] paddr = '0;
-  logic psel = 1'b0;
-  logic penable = 1'b0;
-  logic pwrite = 1'b0;
-  logic [31:0] pwdata = '0;
-  logic [31:0] prdata;
-  logic pready;
-  logic pslverr;
-  logic irq;
-  logic det_pwr_req;
-  logic det_pwr_ack;
-  logic [16:0] scan_out;
-
-  hcfar dut (
-    .aclk(aclk),
-    .aresetn(aresetn),
-    .s_axis_tdata(s_axis_tdata),
-    .s_axis_tvalid(s_axis_tvalid),
-    .s_axis_tready(s_axis_tready),
-    .s_axis_tlast(s_axis_tlast),
-    .s_axis_tuser(s_axis_tuser),
-    .m_range_tdata(m_range_tdata),
-    .m_range_tvalid(m_range_tvalid),
-    .m_range_tready(m_range_tready),
-    .m_range_tlast(m_range_tlast),
-    .m_range_tuser(m_range_tuser),
-    .m_obj_tdata(m_obj_tdata),
-    .m_obj_tvalid(m_obj_tvalid),
-    .m_obj_tready(m_obj_tready),
-    .m_obj_tlast(m_obj_tlast),
-    .pclk(pclk),
-    .presetn(presetn),
-    .paddr(paddr),
-    .psel(psel),
-    .penable(penable),
-    .pwrite(pwrite),
-    .pwdata(pwdata),
-    .prdata(prdata),
-    .pready(pready),
-    .pslverr(pslverr),
-    .irq(irq),
-    .det_pwr_req(det_pwr_req),
-    .det_pwr_ack(det_pwr_ack),
-    .scan_en(1'b0),
-    .test_mode(1'b0),
-    .scan_in(17'd0),
-    .scan_out(scan_out)
-  );
-
-  // VDD_DET load switch
-  logic det_supply_on;
-
-  hcfar_tb_load_switch load_switch (
-    .req(det_pwr_req),
-    .rise_ns(400),
-    .fall_ns(200),
-    .ack(det_pwr_ack),
-    .supply_on(det_supply_on)
-  );
+  `include "hcfar_bench_scaffold.svh"
 
   // Netlist probes: the sequencer's state flops, the clamp enable and the
   // strip's sts_req at the clamp of sts_req, and the synchronized request.
@@ -148,86 +44,7 @@ module hcfar_aresetn_tb;
   assign strip_sts_req = dut.\u_status_clamp.g_bit[97].u_and .X;
   assign req_sync = dut.\u_regs.u_req_sync.u_stage2 .Q;
 
-  // messages
-  function automatic void fail(input string message);
-    errors++;
-    if (errors <= 60)
-      $display("ERROR %0.3f ns: %s", $realtime, message);
-  endfunction
-
-  function automatic void note(input string message);
-    $display("%0.3f ns: %s", $realtime, message);
-  endfunction
-
-  // Model cases, read by hcfar_tb's own case reader. The reader fills these
-  // fields, so the record repeats hcfar_tb's case_t.
-  typedef struct {
-    string name;
-    int rows;
-    logic [31:0] cfar;
-    int factor;
-    int range_step;
-    int stacks;
-    int trailers;
-    logic [31:0] objects;
-    logic [31:0] overflow;
-    logic [31:0] flags;
-    logic [31:0] min_stalls;
-    bit any_frame_error;
-    bit any_overflow;
-    logic [127:0] last_trailer;
-    int beat_first;
-    int beat_count;
-    int range_first;
-    int range_count;
-    int obj_first;
-    int obj_count;
-  } case_t;
-
-  case_t cases[$];
-  logic [97:0] beat_store[$];
-  logic [33:0] range_store[$];
-  logic [128:0] obj_store[$];
-
-  class case_reader;
-    `include "hcfar_tb_cases.svh"
-  endclass
-
-  function automatic int use_case(input string name);
-    int index;
-    foreach (cases[i])
-      if (cases[i].name == name)
-        return i;
-    index = case_reader::load_case(name);
-    if (index < 0) begin
-      $display("BENCH FAIL %s: case %s cannot be used", test_name, name);
-      $finish;
-    end
-    return index;
-  endfunction
-
-  // clocks
-  initial begin
-    forever begin
-      #(ACLK_NS / 2.0) aclk = 1'b1;
-      #(ACLK_NS / 2.0) aclk = 1'b0;
-    end
-  end
-
-  initial begin
-    #(3.1);
-    forever begin
-      #(PCLK_NS / 2.0) pclk = 1'b1;
-      #(PCLK_NS / 2.0) pclk = 1'b0;
-    end
-  end
-
-  // Voxel stream: beats from beat_next up to beat_end, offered on the falling
-  // edge and taken on the rising one. The fabric shares aresetn, so it offers
-  // nothing in reset.
-  int beat_next = 0;
-  int beat_end = 0;
-  int beats_taken = 0;
+  // stream monitor
   int range_words = 0;
   int obj_beats = 0;
 
@@ -244,86 +61,22 @@ module hcfar_aresetn_tb;
       fail("a stream handshake output is high during aresetn");
   end
 
-  always @(negedge aclk) begin
-    if (beat_next < beat_end && aresetn) begin
-      {s_axis_tuser, s_axis_tlast, s_axis_tdata} = beat_store[beat_next];
-      s_axis_tvalid = 1'b1;
-    end else begin
-      s_axis_tvalid = 1'b0;
-    end
-  end
-
-  // APB master
-  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data, output bit refused);
-    int waits;
-    @(negedge pclk);
-    paddr = address;
-    pwrite = write;
-    pwdata = write ? data : 32'd0;
-    psel = 1'b1;
-    penable = 1'b0;
-    @(negedge pclk);
-    penable = 1'b1;
-    waits = 0;
-    @(posedge pclk);
-    while (pready !== 1'b1 && waits < 64) begin
-      waits++;
-      @(posedge pclk);
-    end
-    if (pready !== 1'b1)
-      fail($sformatf("APB access to %03h: PREADY stayed low", address));
-    read_data = prdata;
-    refused = pslverr;
-    @(negedge pclk);
-    psel = 1'b0;
-    penable = 1'b0;
-    pwrite = 1'b0;
-  endtask
-
-  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, output bit refused);
+  // a write whose refusal the caller judges
+  task automatic apb_try_write(input logic [11:0] address, input logic [31:0] data, output bit refused);
     logic [31:0] unused;
     apb_access(1'b1, address, data, unused, refused);
   endtask
 
-  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
-    bit refused;
-    apb_access(1'b0, address, 32'd0, data, refused);
-    if (refused)
-      fail($sformatf("read of %03h refused", address));
-  endtask
-
   task automatic apb_write_ok(input logic [11:0] address, input logic [31:0] data, input string what);
     bit refused;
-    apb_write(address, data, refused);
+    apb_try_write(address, data, refused);
     if (refused)
       fail($sformatf("%s: write of %08h to %03h refused", what, data, address));
   endtask
 
-  task automatic apb_poll(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
-                          input int max_polls, input string what, output bit reached);
-    logic [31:0] data;
-    reached = 1'b0;
-    for (int i = 0; i < max_polls && !reached; i++) begin
-      apb_read(address, data);
-      reached = (data & mask) === (value & mask);
-    end
-    if (!reached)
-      fail($sformatf("%s: register %03h still reads %08h after %0d polls", what, address, data, max_polls));
-  endtask
-
-  // Both resets fall shortly after the start, so that every asynchronous
-  // reset sees an edge whatever the state it starts from.
   task automatic start_up();
     logic [31:0] data;
-    #(1.1);
-    aresetn = 1'b0;
-    presetn = 1'b0;
-    #(36.2);
-    aresetn = 1'b1;
-    #(21.9);
-    presetn = 1'b1;
-    repeat (4) @(posedge pclk);
+    pulse_resets();
     apb_read(REG_STATUS, data);
     if (data !== 32'h1)
       fail($sformatf("after reset: STATUS reads %08h", data));
@@ -334,8 +87,8 @@ module hcfar_aresetn_tb;
     bit reached;
     logic [31:0] data;
     apb_write_ok(REG_POWER, 32'h1, what);
-    apb_poll(REG_POWER_STATE, 32'h7, 32'(PS_ON), 400, {what, ": POWER_STATE ON"}, reached);
-    apb_poll(REG_STATUS, 32'h1 << ST_DRAINED, 32'h1 << ST_DRAINED, 200, {what, ": DRAINED"}, reached);
+    apb_poll_until(REG_POWER_STATE, 32'h7, PS_ON, 400, {what, ": POWER_STATE ON"}, reached);
+    apb_poll_until(REG_STATUS, 32'h1 << ST_DRAINED, 32'h1 << ST_DRAINED, 200, {what, ": DRAINED"}, reached);
     apb_read(REG_IRQ_STATUS, data);
     if (!data[IRQ_POWER])
       fail($sformatf("%s: IRQ_STATUS %08h without POWER", what, data));
@@ -345,20 +98,19 @@ module hcfar_aresetn_tb;
   task automatic configure(input int index, output bit refused);
     bit one;
     refused = 1'b0;
-    apb_write(REG_ROWS, 32'(cases[index].rows), one);
+    apb_try_write(REG_ROWS, 32'(cases[index].rows), one);
     refused |= one;
-    apb_write(REG_CFAR, cases[index].cfar, one);
+    apb_try_write(REG_CFAR, cases[index].cfar, one);
     refused |= one;
-    apb_write(REG_FACTOR, 32'(cases[index].factor), one);
+    apb_try_write(REG_FACTOR, 32'(cases[index].factor), one);
     refused |= one;
-    apb_write(REG_RANGE_STEP, 32'(cases[index].range_step), one);
+    apb_try_write(REG_RANGE_STEP, 32'(cases[index].range_step), one);
     refused |= one;
   endtask
 
   task automatic start_stack(input int index);
     @(negedge aclk);
-    beat_next = cases[index].beat_first;
-    beat_end = cases[index].beat_first + cases[index].beat_count;
+    offer_stack(index);
   endtask
 
   // the marker, aresetn's fall offset_ns before the given pclk edge, and the edge
@@ -420,9 +172,9 @@ module hcfar_aresetn_tb;
         return "through an unknown state";
       if (trace[i] == 3'd7)
         return "through state 7";
-      if (trace[i] == PS_CLOSED)
+      if (trace[i] == 3'(PS_CLOSED))
         closed = 1'b1;
-      if (trace[i] == PS_OFF)
+      if (trace[i] == 3'(PS_OFF))
         return closed ? "" : "to OFF without CLOSED";
     end
     return "and never reached OFF";
@@ -477,10 +229,10 @@ module hcfar_aresetn_tb;
         end
       end
       apb_write_ok(REG_POWER, 32'h0, what);
-      apb_poll(REG_POWER_STATE, 32'h7, 32'(PS_STOPPING), 40, {what, ": STOPPING"}, reached);
+      apb_poll_until(REG_POWER_STATE, 32'h7, PS_STOPPING, 40, {what, ": STOPPING"}, reached);
       #(2000.0);
       apb_read(REG_POWER_STATE, data);
-      if (data[2:0] !== PS_STOPPING) begin
+      if (data[2:0] !== 3'(PS_STOPPING)) begin
         fail($sformatf("%s: POWER_STATE %0d before aresetn, the sequencer did not wait in STOPPING", what,
                        data[2:0]));
         trial_failed = 1'b1;
@@ -488,7 +240,7 @@ module hcfar_aresetn_tb;
 
       // aresetn just before a pclk edge
       @(posedge pclk);
-      edge_ns = $realtime + 2.0 * PCLK_NS;
+      edge_ns = $realtime + 2.0 * pclk_period_ns;
       trace.delete();
       trace_edge = 0;
       clamp_fall_edge = -1;
@@ -496,14 +248,13 @@ module hcfar_aresetn_tb;
       reset_low_edge = -1;
       tracing = 1'b1;
       fall_before(edge_ns, offset_ns);
-      beat_end = beat_next;
       repeat (8) @(posedge pclk);
       tracing = 1'b0;
       release_aresetn();
       m_obj_tready = 1'b1;
 
       // registers after the power-down
-      apb_poll(REG_POWER_STATE, 32'h7, 32'(PS_OFF), 20, {what, ": POWER_STATE OFF"}, reached);
+      apb_poll_until(REG_POWER_STATE, 32'h7, PS_OFF, 20, {what, ": POWER_STATE OFF"}, reached);
       if (!reached)
         trial_failed = 1'b1;
       apb_read(REG_CTRL, data);
@@ -543,7 +294,7 @@ module hcfar_aresetn_tb;
         fail($sformatf("%s: configuration write refused after the power-up", what));
         trial_failed = 1'b1;
         apb_write_ok(REG_CTRL, 32'h0, {what, ", recovery"});
-        apb_poll(REG_STATUS, 32'h1 << ST_DRAINED, 32'h1 << ST_DRAINED, 2000, {what, ", recovery"}, reached);
+        apb_poll_until(REG_STATUS, 32'h1 << ST_DRAINED, 32'h1 << ST_DRAINED, 2000, {what, ", recovery"}, reached);
         configure(index, refused);
       end
       if (trial_failed)
@@ -611,7 +362,7 @@ module hcfar_aresetn_tb;
             seen = dut.u_det.sts_data[1] === 1'b1;
           end
         end
-        #(4.0 * cases[index].beat_count * ACLK_NS + 100000.0);
+        #(4.0 * cases[index].beat_count * aclk_period_ns + 100000.0);
       join_any
       disable fork;
       if (!seen) begin
@@ -622,7 +373,7 @@ module hcfar_aresetn_tb;
       if (dut.u_det.sts_ack !== 1'b0 || strip_sts_req !== 1'b1)
         fail($sformatf("%s: sts_ack %b and sts_req %b at the strip when the request was synchronized", what,
                        dut.u_det.sts_ack, strip_sts_req));
-      edge_ns = $realtime + PCLK_NS;
+      edge_ns = $realtime + pclk_period_ns;
       fork
         begin
           @(sampling_window::mark);
@@ -639,7 +390,7 @@ module hcfar_aresetn_tb;
                        cases[index].objects, cases[index].overflow, cases[index].obj_count));
 
       // registers once the strip has seen the reset end
-      apb_poll(REG_STATUS, 32'h1 << ST_DRAINED, 32'h1 << ST_DRAINED, 20, {what, ": DRAINED"}, reached);
+      apb_poll_until(REG_STATUS, 32'h1 << ST_DRAINED, 32'h1 << ST_DRAINED, 20, {what, ": DRAINED"}, reached);
       repeat (6) @(posedge pclk);
       foreach (addresses[i])
         apb_read(addresses[i], result[i]);
@@ -691,7 +442,7 @@ module hcfar_aresetn_tb;
     sampling_window::seed(sample_seed);
     sampling_window::width_ns = WINDOW_NS;
     note($sformatf("test %s, %0d trials, sample seed %0d, window %0.0f ps after the marker, aclk %0.3f ns, pclk %0.3f ns",
-                   test_name, trials, sample_seed, WINDOW_NS * 1000.0, ACLK_NS, PCLK_NS));
+                   test_name, trials, sample_seed, WINDOW_NS * 1000.0, aclk_period_ns, pclk_period_ns));
     start_up();
     case (test_name)
       "stopping": test_stopping();
