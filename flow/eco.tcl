@@ -67,9 +67,11 @@ foreach inst [$block getInsts] {
 # The repair below sees global routes, which read some long nets lighter: sign-off found a buf_1
 # at 302.7 fF where these wires read 270 fF and the global routes less. The margin is wider than
 # the repair's, since nets that the ECO routes again come out a few percent longer (a buf_1 at
-# 300.3 fF in sign-off with the repair's 12%).
+# 300.3 fF in sign-off with the repair's 12%). Size-1 scan flops count too, since the repair
+# leaves registers as they are: sign-off read a labeler flop's Q at 305 fF.
 set cap_limit [expr {$eco_small_driver_cap * (1.0 - $eco_driver_cap_margin / 100.0)}]
-set upsize {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4}
+set upsize {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4
+  sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
 set resized {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
