@@ -4,7 +4,7 @@ hcfar,bench_labeler_stalls,0
 hcfar,cell_area_um2,32749.9
 hcfar,core_area_um2,247956
 hcfar,die_area_um2,8.10242e+06
-hcfar,excepted_endpoints,1960
+hcfar,excepted_endpoints,1970
 hcfar,exceptions,12
 hcfar,hold_slack_ns,0.073109
 hcfar,max_delays_ns,47.843
@@ -19,7 +19,7 @@ hcfar_det,bench_labeler_stalls,0
 hcfar_det,cell_area_um2,2.1961e+06
 hcfar_det,core_area_um2,7.23002e+06
 hcfar_det,die_area_um2,7.31363e+06
-hcfar_det,excepted_endpoints,6570
+hcfar_det,excepted_endpoints,6382
 hcfar_det,exceptions,10
 hcfar_det,hold_slack_ns,0.068108
 hcfar_det,max_delays_ns,47.843
