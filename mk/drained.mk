@@ -1,10 +1,10 @@
-# STATUS.DRAINED across aresetn and a stop, on the RTL in the simulator, four-state from an unknown start
+# STATUS.DRAINED and BIST across aresetn and a stop, on the RTL in the simulator, four-state from an unknown start
 
 # Each run passes only when the simulator exits 0 and its last line says so. sim-drained-before runs
 # the issue run on release 3.0's RTL, where it must fail at the FACTOR write that was accepted
 # before DET's drained word.
 DRAINED_DIR    ?= build/drained
-DRAINED_RUNS   ?= issue orders
+DRAINED_RUNS   ?= issue orders bist_pulse
 DRAINED_CASES  ?= tests/cases
 DRAINED_BENCH   = +incdir+tb tb/hcfar_tb_load_switch.sv tb/hcfar_drained_tb.sv
 DRAINED_BEFORE ?= ed38f50
@@ -20,10 +20,10 @@ sim-drained:
 	  echo "drained bench run $$run, log in $$log"; \
 	  $(call simulate_netlist,hcfar_drained_tb,$(RTL_FILES) $(DRAINED_BENCH),$(GATE_MODELS),+test=$$run +cases=$(DRAINED_CASES)) \
 	    > $$log 2>&1; status=$$?; \
-	  grep -E "^ERROR|: (orders|[0-9]+ ns aresetn pulse: ENABLE)" $$log | head -20; \
+	  grep -E "^ERROR|: (orders|[0-9]+ ns aresetn pulse: ENABLE)|in BIST: cut" $$log | head -20; \
 	  if [ $$status -eq 0 ] && [ "$$(grep -vE '^(- |$$)' $$log | tail -1)" = "BENCH PASS" ]; then verdict=pass; \
 	  else verdict=FAIL; tail -3 $$log; fi; \
-	  printf '%-7s %-5s %5d s\n' $$run $$verdict $$(( $$(date +%s) - begin )) >> $(DRAINED_DIR)/summary.txt; \
+	  printf '%-10s %-5s %5d s\n' $$run $$verdict $$(( $$(date +%s) - begin )) >> $(DRAINED_DIR)/summary.txt; \
 	done
 	@cat $(DRAINED_DIR)/summary.txt
 	@! grep -q FAIL $(DRAINED_DIR)/summary.txt || { echo "sim-drained: a run failed, logs in $(DRAINED_DIR)" >&2; exit 1; }

@@ -1,4 +1,4 @@
-// Haworthia-CFAR bench for STATUS.DRAINED across aresetn and a stop, checked against the model's cases
+// Haworthia-CFAR bench for STATUS.DRAINED and BIST across aresetn and a stop, checked against the model's cases
 
 // The monitors and the test flow share the scoreboard, so both assign it at once.
 /* verilator lint_off BLKSEQ */
@@ -27,6 +27,16 @@ module hcfar_drained_tb;
 
   // DRAINED must hold this long once it reads 1, with no beat taken
   localparam real SETTLE_NS = 2000.0;
+
+  // A BIST run (30,747 aclk cycles, 241.2 us) is cut this far in, in group
+  // 0. After the pulse the strip is read every BIST_READ_NS for longer than
+  // a whole run, and a new run gets BIST_POLLS reads of STATUS to end.
+  localparam real BIST_CUT_NS = 12000.0;
+  localparam real BIST_WATCH_NS = 260000.0;
+  localparam real BIST_READ_NS = 20000.0;
+  localparam int BIST_POLLS = 6000;
+  localparam logic [31:0] FAIL_ALL = 32'h3_FFFF;
+  localparam int IRQ_BIST_DONE = 1;
 
   localparam int ERRORS_SHOWN = 40;
 
@@ -494,16 +504,135 @@ module hcfar_drained_tb;
                    latency_max_ns, latency_max_case, DRAINED_BOUND_NS));
   endtask
 
+  // BIST cut by a short aresetn pulse
+  // DET is on, disabled and drained, and runs BIST. A pulse BIST_CUT_NS into
+  // the run resets DET's sequencer, and nothing may start it again: until
+  // BIST_WATCH_NS after the release BIST_DONE reads 0, BIST_FAIL all ones
+  // and IRQ_STATUS 0, and DET's controller issues no BIST start. A new BIST
+  // START is then taken and its run passes.
+  int bist_starts = 0;
+  realtime bist_start_ns = 0.0;
+
+  // DET's BIST starts, seen inside the RTL
+  always @(posedge dut.u_det.u_ctrl.bist_start)
+    if (checking) begin
+      bist_starts++;
+      bist_start_ns = $realtime;
+    end
+
+  task automatic start_bist_run(input string what);
+    apb_write(REG_BIST, 32'h1);
+    apb_expect(REG_STATUS, 32'h1 << ST_BIST_DONE | 32'h1 << ST_BIST_PASS, 32'h0, {what, ": STATUS after the start"});
+    apb_expect(REG_BIST_FAIL, 32'hFFFF_FFFF, FAIL_ALL, {what, ": BIST_FAIL after the start"});
+  endtask
+
+  // one read of the strip after the pulse, with no run behind it
+  task automatic expect_no_bist(input string what);
+    logic [31:0] data;
+    real after_us;
+    after_us = ($realtime - release_ns) / 1000.0;
+    apb_read(REG_STATUS, data);
+    if (data[ST_BIST_DONE] !== 1'b0)
+      fail($sformatf("%s: STATUS.BIST_DONE reads 1 %0.1f us after the release (STATUS %08h)", what, after_us, data));
+    else if (data[ST_DRAINED] !== 1'b1 || data[ST_BIST_PASS] !== 1'b0)
+      fail($sformatf("%s: STATUS reads %08h %0.1f us after the release", what, data, after_us));
+    apb_read(REG_BIST_FAIL, data);
+    if (data !== FAIL_ALL)
+      fail($sformatf("%s: BIST_FAIL reads %08h %0.1f us after the release, not all ones", what, data, after_us));
+    apb_read(REG_IRQ_STATUS, data);
+    if (data !== 32'h0)
+      fail($sformatf("%s: IRQ_STATUS reads %08h %0.1f us after the release", what, data, after_us));
+  endtask
+
+  task automatic bist_pulse_pass(input real width_ns, input real aclk_phase_ns);
+    string what;
+    int fall_edge;
+    int release_edge;
+    int starts;
+    int reads;
+    int errors_before;
+    realtime write_ns;
+    realtime cut_ns;
+
+    what = $sformatf("%0.0f ns pulse%s in BIST", width_ns,
+                     aclk_phase_ns < 0.0 ? "" : $sformatf(" %0.1f ns after aclk", aclk_phase_ns));
+    errors_before = errors;
+    apb_write(REG_IRQ_STATUS, IRQ_ALL);
+    apb_expect(REG_CTRL, 32'h1, 32'h0, {what, ": CTRL before the start"});
+    apb_expect(REG_STATUS, 32'h1 << ST_DRAINED, 32'h1 << ST_DRAINED, {what, ": STATUS.DRAINED before the start"});
+
+    // run to be cut
+    starts = bist_starts;
+    start_bist_run(what);
+    write_ns = access_edge_ns;
+    #(BIST_CUT_NS - ($realtime - write_ns));
+    if (bist_starts != starts + 1)
+      fail($sformatf("%s: %0d BIST starts in DET before the pulse, one expected", what, bist_starts - starts));
+
+    // 3 ns between two pclk edges, 30 ns across one
+    fall_edge = pclk_edge + 2;
+    if (aclk_phase_ns < 0.0)
+      release_edge = fall_edge + release_span(PULSE_DELAY_NS, width_ns);
+    else
+      release_edge = fall_edge + release_span(1.0, width_ns);
+    reset_pulse(fall_edge, width_ns, aclk_phase_ns, release_edge, what);
+    cut_ns = fall_ns - write_ns;
+    starts = bist_starts;
+
+    // no run for longer than a whole one
+    reads = 0;
+    expect_no_bist(what);
+    while ($realtime < release_ns + BIST_WATCH_NS && errors == errors_before) begin
+      #(BIST_READ_NS);
+      expect_no_bist(what);
+      reads++;
+    end
+    if (bist_starts != starts)
+      fail($sformatf("%s: DET started %0d BIST runs after the pulse, the last %0.0f ns after the release", what,
+                     bist_starts - starts, bist_start_ns - release_ns));
+    if (errors != errors_before)
+      return;
+    note($sformatf("%s: cut %0.1f us into the run, no BIST start in DET and BIST_DONE 0 over %0d reads to %0.1f us after the release",
+                   what, cut_ns / 1000.0, reads + 1, ($realtime - release_ns) / 1000.0));
+
+    // a new run passes
+    apb_write(REG_IRQ_STATUS, IRQ_ALL);
+    start_bist_run({what, ": new run"});
+    write_ns = access_edge_ns;
+    apb_poll(REG_STATUS, 32'h1 << ST_BIST_DONE, 32'h1 << ST_BIST_DONE, BIST_POLLS, {what, ": new run, BIST_DONE"});
+    apb_expect(REG_STATUS, 32'h1 << ST_BIST_PASS, 32'h1 << ST_BIST_PASS, {what, ": new run, BIST_PASS"});
+    apb_expect(REG_BIST_FAIL, 32'hFFFF_FFFF, 32'h0, {what, ": new run, BIST_FAIL"});
+    apb_expect(REG_IRQ_STATUS, IRQ_ALL, 32'h1 << IRQ_BIST_DONE, {what, ": new run, IRQ_STATUS"});
+    if (bist_starts != starts + 1)
+      fail($sformatf("%s: new run, %0d BIST starts in DET, one expected", what, bist_starts - starts));
+    note($sformatf("%s: new run passed, BIST_DONE read %0.1f us after the start write", what,
+                   (decision_ns - write_ns) / 1000.0));
+  endtask
+
+  task automatic test_bist_pulse();
+    real phases[5] = '{0.3, 2.0, 3.9, 5.9, 7.5};
+    bring_up_det("power-up");
+    foreach (phases[i]) begin
+      bist_pulse_pass(3.0, phases[i]);
+      if (errors != 0)
+        return;
+    end
+    bist_pulse_pass(30.0, -1.0);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_root));
     if (test_name == "orders")
       time_limit_ns = 3.0e7;
+    if (test_name == "bist_pulse")
+      time_limit_ns = 4.0e6;
     note($sformatf("test %s, aclk %0.3f ns, pclk %0.3f ns", test_name, aclk_period_ns, pclk_period_ns));
     start_up();
     case (test_name)
       "issue": test_issue();
       "orders": test_orders();
+      "bist_pulse": test_bist_pulse();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     expect_streams_ended();
