@@ -474,7 +474,7 @@ ci-idle:
 # sampled flop by flop on the strip's netlist. Their runs on release 3.0's RTL, where they must fail
 # (sim-drained-before, sim-aresetn-before), need the repository's history and stay out of CI.
 ci-aresetn:
-	$(call ci_step,$(MAKE) --no-print-directory sim-drained sim-aresetn)
+	$(call ci_step,$(MAKE) --no-print-directory sim-drained sim-drained-mutants sim-aresetn)
 
 # Bench on the RTL, then mutants once it passes
 $(CI_LEVELS:%=ci-bench-%): ci-bench-%:
