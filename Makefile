@@ -471,8 +471,10 @@ ci-idle:
 	$(call ci_step,$(MAKE) --no-print-directory sim-idle idle-designs)
 
 # The strip's view of aresetn: DRAINED across aresetn and a stop on the RTL, and aresetn's fall
-# sampled flop by flop on the strip's netlist. Their runs on release 3.0's RTL, where they must fail
-# (sim-drained-before, sim-aresetn-before), need the repository's history and stay out of CI.
+# sampled flop by flop on the strip's netlist, and the copies without the resets of the flops that
+# pass ENABLE and the BIST request to DET, which must fail. The runs on release 3.0's RTL, where
+# they must fail too (sim-drained-before, sim-aresetn-before), need the repository's history and
+# stay out of CI.
 ci-aresetn:
 	$(call ci_step,$(MAKE) --no-print-directory sim-drained sim-drained-mutants sim-aresetn)
 

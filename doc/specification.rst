@@ -1408,8 +1408,10 @@ in every cycle in which DET was drained with no beat offered.
 
 The strip's view of ``aresetn`` has two benches of its own. The DRAINED bench
 ``hcfar_drained_tb`` (``make sim-drained``) runs a stop after an ``aresetn``
-pulse with ENABLE kept set, and 204 orders of the write that clears ENABLE
-against an ``aresetn`` pulse, each followed by a stack against the model. A
+pulse with ENABLE kept set, 204 orders of the write that clears ENABLE against
+an ``aresetn`` pulse, each followed by a stack against the model, and short
+``aresetn`` pulses in a BIST run, after which DET must not start the run
+again. A
 simulation cannot show a flop sampling a changing input, so the sampling bench
 ``hcfar_aresetn_tb`` (``make sim-aresetn``) runs the strip's synthesized
 netlist with cell models of its own: a flop or clock gate whose input changed
