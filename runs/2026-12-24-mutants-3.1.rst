@@ -4,7 +4,11 @@ Mutant survivors of release 3.1
 
 Sign-off's mutant check on release 3.1's first build (d452f02), by the
 design's own bench, left six survivors at the top and three in DET. The top
-passed its bars (the check's summary reads 2 of 2 items). Eight of the nine
+passed its bars (the check's summary reads 2 of 2 items). The release build of
+dce6bad drew the same mutants with the same outcome: DET caught 29 of 30
+(96.7%) and 18 of 20 control mutants (90%), the top 27 of 30 (90%) and 17 of
+20 (85%, 95% at release 3.0, whose draw held neither 99 nor 101 among the
+survivors). Eight of the nine
 are faults that earlier records already answer. The new one is the top's 101,
 which drops the reset of ``bist_seen``, the strip's flop that passes the BIST
 request to DET. The lines are those of the sign-off reports, at the top:
