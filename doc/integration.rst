@@ -103,11 +103,11 @@ for that strategy.
      - 28 x 62.55
      - about 50 mA each
 
-The block's power on the workload run is 181.7 mW on VDD_DET at the typical
-corner (sign-off's power check on release 3.0's netlist), 151 mA at 1.2 V, and
-the top with DET counts 182.0 mW. Memory BIST runs its macros in three groups
+The block's power on the workload run is 183.6 mW on VDD_DET at the typical
+corner (sign-off's power check on release 3.1's netlist), 153 mA at 1.2 V, and
+the top with DET counts 183.9 mW. Memory BIST runs its macros in three groups
 (Memory BIST below), and by sign-off's power check on the same netlist and the
-same weighting its highest group draws 69.5 mW, so the workload stays the
+same weighting its highest group draws 70.5 mW, so the workload stays the
 block's highest sustained draw, and the supply to VDD_DET is sized for it.
 
 The split between taps comes from sign-off's static drop solution at the top,
@@ -116,26 +116,26 @@ current, since they meet DET's own VSS pins on its south edge directly.
 VDD_AO's current flows almost all through the west-most tap, next to the
 register file at the strip's west end.
 
-.. list-table:: static drop, percent of 1.2 V, release 3.0 (the flow's trunk estimate is release 2.0's)
+.. list-table:: static drop, percent of 1.2 V, sign-off's of release 3.1 (the flow's trunk estimate is release 2.0's, the sum release 3.0's)
    :header-rows: 1
 
    * - level
      - VDD_DET
      - VSS
      - VDD_AO
-   * - DET at workload power (181.7 mW), sign-off, fed at its pin ends
-     - 0.90
-     - 0.73
+   * - DET at workload power (183.6 mW), sign-off, fed at its pin ends
+     - 0.85
+     - 0.81
      -
    * - top, sign-off (DET's current at its centre)
      - 0.08
      - 0.15
-     - 0.03
+     - 0.02
    * - top trunks, the flow's estimate at 211 mW
      - 0.30
      - 0.62
      - 0.29
-   * - both at 1.25 times workload power, with the flow's trunks
+   * - both at 1.25 times workload power, with the flow's trunks (release 3.0)
      - 1.50
      - 1.69
      - 0.36
@@ -156,9 +156,9 @@ Idle power and clock gating
 DET is powered but idle for most of the time it is on: at the camera's 50
 stacks a second a stack takes 7.71 ms of every 20 ms. Release 3.0 stops the
 clock of every register group that has nothing to load (specification, Clock
-gating), so an idle DET draws little more than its clock trunk, its free
-stream-edge registers and leakage. The figures below are sign-off's power on
-the final netlist at the typical corner, with the workload's weighting, each
+gating), and release 3.1 keeps it, so an idle DET draws little more than its
+clock trunk, its free stream-edge registers and leakage. The figures below
+are sign-off's power on the final netlist at the typical corner, with the workload's weighting, each
 on its own window. Release 2.0's are of its own final netlist on the same
 windows of the same runs.
 
@@ -167,22 +167,22 @@ windows of the same runs.
 
    * - window
      - release 2.0
-     - release 3.0
+     - release 3.1
    * - workload (``hcfar_tb`` ``test=workload``)
      - 199.6
-     - 181.7
+     - 183.6
    * - idle, CTRL.ENABLE set, no beat offered (idle bench, 20 us)
      - 131.0
-     - 8.9 (4.9% of the workload)
+     - 10.0 (5.4% of the workload)
    * - idle, CTRL.ENABLE clear (idle bench, 20 us)
      - 131.0
-     - 8.9 (4.9%)
+     - 10.0 (5.4%)
    * - BIST, highest group
      - 186.6
-     - 69.5 (group 1)
+     - 70.5 (group 0)
    * - average at 50 stacks a second, DET on and enabled between stacks
      - 157.5
-     - 75.5
+     - 76.9
 
 The average is 7.71/20 of the workload's power and 12.29/20 of the idle
 power with ENABLE set. With VDD_DET switched off between stacks the chip would
@@ -198,14 +198,14 @@ object_stats after 2,164 to 2,684 cycles. The object buffer opens with the
 first record. The units that open in the first 20 cycles hold about three quarters of the
 workload power that sign-off's instance table gives by unit, so the supply sees
 a step of about 110 mA within the first 20 cycles (0.16 us) of a stack, of the
-whole rise from 7.4 mA to 151 mA, and the rest one row later (an estimate from
-the window powers and the unit shares, not a time-resolved analysis). The chip's
+whole rise from 8.3 mA to 153 mA, and the rest one row later (an estimate from
+release 3.0's window powers and unit shares, not a time-resolved analysis). The chip's
 decoupling on VDD_DET must hold the first step, which is about 110 mA
 in 0.16 us.
 
 The strip's register file stands behind four gates over 187 of its 213
 flops. With DET off and the APB idle (idle bench, ``signoff/hcfar_idle2.toml``)
-VDD_AO draws 0.166 mW by sign-off's power at the top (the top's power less
+VDD_AO draws 0.152 mW by sign-off's power at the top (the top's power less
 ``u_det``'s), against 0.648 mW on the same window at release 2.0.
 
 Power-up and power-down
@@ -582,7 +582,7 @@ run (``signoff/hcfar_det_bist0.toml`` to ``bist2`` for DET, and the top's
 ``signoff/hcfar_bist0.toml`` to ``bist2``, which count ``u_det`` with DET's
 power of the same window):
 
-.. list-table:: BIST's groups against the workload, sign-off, typical corner, release 3.0 (release 2.0's in brackets)
+.. list-table:: BIST's groups against the workload, sign-off, typical corner, release 3.1 (release 2.0's in brackets)
    :header-rows: 1
 
    * - activity
@@ -591,25 +591,25 @@ power of the same window):
      - top power mW
      - top drop VDD_DET / VSS / VDD_AO %
    * - workload run
-     - 181.72 (199.61)
-     - 0.900 / 0.731
-     - 182.04 (200.41)
-     - 0.083 / 0.147 / 0.030
+     - 183.63 (199.61)
+     - 0.852 / 0.813
+     - 183.93 (200.41)
+     - 0.084 / 0.148 / 0.021
    * - group 0 (tiles 0 and 3)
-     - 69.40 (186.57)
-     - 0.359 / 0.318
-     - 69.66 (187.24)
-     - 0.032 / 0.070 / 0.038
+     - 70.50 (186.57)
+     - 0.362 / 0.385
+     - 70.74 (187.24)
+     - 0.032 / 0.070 / 0.037
    * - group 1 (tiles 1 and 2)
-     - 69.55 (186.43)
-     - 0.313 / 0.267
-     - 69.80 (187.10)
-     - 0.032 / 0.070 / 0.038
+     - 70.25 (186.43)
+     - 0.291 / 0.256
+     - 70.49 (187.10)
+     - 0.032 / 0.070 / 0.037
    * - group 2 (label store, parent table, statistics)
-     - 58.63 (176.37)
-     - 0.207 / 0.186
-     - 58.89 (177.04)
-     - 0.027 / 0.070 / 0.038
+     - 59.52 (176.37)
+     - 0.227 / 0.221
+     - 59.76 (177.04)
+     - 0.027 / 0.070 / 0.037
 
 Each group's window is about 77 us inside its 80.4 us of the first BIST run,
 which marches the group from its clear cycle to its drain. With the datapath's gates
@@ -899,10 +899,12 @@ read paths and the port paths with their 0.10 ns margin.
 Open items
 ==========
 
-At release 3.0 both levels end SIGNOFF PASS under sign-off's release bars,
+At release 3.1 both levels end SIGNOFF PASS under sign-off's release bars,
 BIST's six group configurations and the five idle configurations pass power
 and ir, flat timing passes in every mode at both corners, and the hand-off's
-checks pass (``runs/2026-12-23-release-3.0.rst``). ``signoff/pending`` is empty. What
+checks pass (``runs/2026-12-24-release-3.1.rst``). Density, the whole deck on
+the merged GDS and the crosstalk estimate below are release 3.0's and were
+not run again on 3.1's layout. ``signoff/pending`` is empty. What
 remains for the chip:
 
 * Metal fill is the chip's: every density marker of both levels is a
