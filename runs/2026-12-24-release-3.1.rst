@@ -162,5 +162,7 @@ What was not run
   release 3.0's.
 - ``make sim-scan-mutant`` (the answer to the top's survivor 20) was not run
   on 3.1's netlists.
-- CI ran from a clean clone of baebf14 beside the release run, not of the
-  final commit (``runs/excerpts/2026-12-24-ci-3.1.txt``).
+- CI ran from a clean clone of baebf14 beside the release run (30 steps,
+  2,233 s, ``runs/excerpts/2026-12-24-ci-3.1.txt``) and again alone from
+  7594e13, which adds documents, records and pictures only (30 steps,
+  1,959 s, ``runs/excerpts/2026-12-24-ci-3.1-head.txt``).
