@@ -37,6 +37,7 @@
     "top": "hcfar_idle_tb",
     "files": [
       "rtl/apb_regs.sv",
+      "rtl/sync_1ff.sv",
       "rtl/pwr_seq.sv",
       "rtl/det_clamp.sv",
       "rtl/port_buf.sv",

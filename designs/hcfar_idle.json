@@ -20,6 +20,7 @@
     "rtl/det_ctrl.sv",
     "rtl/hcfar_det.sv",
     "rtl/apb_regs.sv",
+    "rtl/sync_1ff.sv",
     "rtl/pwr_seq.sv",
     "rtl/det_clamp.sv",
     "rtl/port_buf.sv",

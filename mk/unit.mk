@@ -112,7 +112,7 @@ ROOT_CHECK_DIR    ?= $(UNIT_DIR)/root_check
 ROOT_CHECK_RTL    := rtl/hcfar_pkg.sv rtl/sync_2ff.sv rtl/reset_mux.sv rtl/clock_gate.sv rtl/sram_512x64.sv \
 	rtl/sram_512x32.sv rtl/sram_2p_512x16.sv rtl/voxel_in.sv rtl/lb_tile.sv rtl/range_cfar.sv rtl/peak_pick.sv \
 	rtl/range_out.sv rtl/object_stats.sv rtl/object_out.sv rtl/mbist.sv rtl/det_ctrl.sv \
-	rtl/hcfar_det.sv rtl/apb_regs.sv rtl/pwr_seq.sv rtl/det_clamp.sv rtl/port_buf.sv rtl/hcfar.sv
+	rtl/hcfar_det.sv rtl/apb_regs.sv rtl/sync_1ff.sv rtl/pwr_seq.sv rtl/det_clamp.sv rtl/port_buf.sv rtl/hcfar.sv
 ROOT_CHECK_RUNS   ?= areset backpressure bist cfar clutter frame labeler overflow power preset reconfig workload
 ROOT_CHECK_COPIES ?= clean:pass set_new_stuck:pass new_root_dropped:fail
 

@@ -60,13 +60,13 @@ module pwr_seq (
   // The reset synchronizer is cleared at once by aresetn and released on the
   // second pclk edge after it rises, so it holds a pulse shorter than a pclk
   // cycle until at least one edge has passed. It resets the register file's
-  // cfg_enable and cfg_bist flops. One flop on presetn's reset then samples
-  // it: it is the only strip flop whose input changes with the asynchronous
-  // fall, and the sequencer and the register file use its output alone, so
-  // they see aresetn fall at the first or second pclk edge after it and rise
-  // at the third. The synchronizer stays in test mode too: its asynchronous
-  // clear holds a short pulse where the raw port could rise again before any
-  // strip flop had seen it.
+  // cfg_enable and cfg_bist flops. One flop on presetn's reset, the sync_1ff
+  // wrapper, then samples it: it is the only strip flop whose input changes
+  // with the asynchronous fall, and the sequencer and the register file use
+  // its output alone, so they see aresetn fall at the first or second pclk
+  // edge after it and rise at the third. The synchronizer stays in test mode
+  // too: its asynchronous clear holds a short pulse where the raw port could
+  // rise again before any strip flop had seen it.
   logic aresetn_seen;
 
   sync_2ff u_aresetn_sync (
@@ -76,15 +76,12 @@ module pwr_seq (
     .q     (aresetn_sync_n)
   );
 
-  /* verilator lint_off PINCONNECTEMPTY */
-  sg13g2_dfrbp_1 u_aresetn_seen (
-    .CLK     (pclk),
-    .RESET_B (prst_n),
-    .D       (aresetn_sync_n),
-    .Q       (aresetn_seen),
-    .Q_N     ()
+  sync_1ff u_aresetn_seen (
+    .clk   (pclk),
+    .rst_n (prst_n),
+    .d     (aresetn_sync_n),
+    .q     (aresetn_seen)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   // sequencer
   state_t state;

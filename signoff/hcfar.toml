@@ -82,7 +82,7 @@ reason = "the load switch's supply-good signal, through a sync_2ff on pclk in th
 [[crossing]]
 scheme = "reset"
 from = ["aresetn", "presetn"]
-reason = "asserted asynchronously and released through reset synchronizers on pclk; past its synchronizer, aresetn reaches the sequencer and the register file only through the pclk flop u_seq.u_aresetn_seen, and DET holds sts_data through its own reset, so no other strip flop samples the asynchronous fall"
+reason = "asserted asynchronously and released through reset synchronizers on pclk; past its synchronizer, aresetn reaches the sequencer and the register file only through the pclk flop of the sync_1ff u_seq.u_aresetn_seen, and DET holds sts_data through its own reset, so no other strip flop samples the asynchronous fall"
 
 [[crossing]]
 scheme = "other"

@@ -122,13 +122,13 @@ reason = "synthesis joins equal labeler pipeline registers and drops constant pa
 # workload and labeler runs.
 [[extra_bench]]
 top = "hcfar_bist_tb"
-files = ["rtl/apb_regs.sv", "rtl/pwr_seq.sv", "rtl/det_clamp.sv", "rtl/port_buf.sv", "rtl/hcfar.sv", "tb/hcfar_tb_load_switch.sv", "tb/hcfar_bist_tb.sv"]
+files = ["rtl/apb_regs.sv", "rtl/sync_1ff.sv", "rtl/pwr_seq.sv", "rtl/det_clamp.sv", "rtl/port_buf.sv", "rtl/hcfar.sv", "tb/hcfar_tb_load_switch.sv", "tb/hcfar_bist_tb.sv"]
 plusargs = ["+fault=none", "+fault=tile", "+fault=statistics", "+fault=label_store", "+fault=parent_a", "+fault=parent_b", "+fault=coupling_tile", "+fault=coupling_label_store", "+fault=coupling_parent", "+fault=alias_tile", "+fault=alias_label_store", "+fault=alias_parent"]
 timescale = "1ns/1ps"
 
 [[extra_bench]]
 top = "hcfar_tb"
-files = ["rtl/apb_regs.sv", "rtl/pwr_seq.sv", "rtl/det_clamp.sv", "rtl/port_buf.sv", "rtl/hcfar.sv", "tb/hcfar_tb_load_switch.sv", "tb/hcfar_tb.sv", "tb/hcfar_tb_find_probe.sv"]
+files = ["rtl/apb_regs.sv", "rtl/sync_1ff.sv", "rtl/pwr_seq.sv", "rtl/det_clamp.sv", "rtl/port_buf.sv", "rtl/hcfar.sv", "tb/hcfar_tb_load_switch.sv", "tb/hcfar_tb.sv", "tb/hcfar_tb_find_probe.sv"]
 inc = ["tb"]
 plusargs = ["+test=workload", "+test=labeler"]
 timescale = "1ns/1ps"
