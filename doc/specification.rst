@@ -440,7 +440,8 @@ Clocks, resets and modes
      - scan chains
 
 Hold uncertainty is 50 ps. The two clocks are asynchronous. Signals cross only
-through the ``sync_2ff`` wrapper or as buses qualified by a synchronized
+through the synchronizer wrappers (``sync_2ff``, and ``sync_1ff`` after the
+strip's ``aresetn`` synchronizer) or as buses qualified by a synchronized
 signal, each bounded to one aclk period.
 
 .. list-table:: crossings
@@ -468,8 +469,9 @@ signal, each bounded to one aclk period.
      - two-stage synchronizer in the strip
    * - ``aresetn``
      - to pclk
-     - reset synchronizer in the strip, sampled by one pclk flop
-       (``u_aresetn_seen``) whose output alone the strip's logic reads
+     - reset synchronizer in the strip, sampled by one pclk flop (the
+       ``sync_1ff`` wrapper ``u_aresetn_seen``) whose output alone the
+       strip's logic reads
    * - ``aresetn``, ``presetn``, ``det_rst_n``
      - reset
      - asserted asynchronously, released through a reset synchronizer
@@ -1306,8 +1308,9 @@ change to ``rtl/`` needs a reason from a report, a review or a failing test,
 named in its commit.
 
 The freeze was reopened for five changes up to commit 1197641, release 2.0's
-freeze, for release 3.0's clock gating at commit 1775600, and for release
-3.1's view of ``aresetn`` in the strip, which stands at commit 1b70386:
+freeze, for release 3.0's clock gating at commit 1775600, for release 3.1's
+view of ``aresetn`` in the strip at commit 1b70386, and for release 3.2's
+wrapper around the flop that samples it, which stands at commit 6bd5f1f:
 
 .. list-table:: changes after the first freeze
    :header-rows: 1
@@ -1373,6 +1376,11 @@ freeze, for release 3.0's clock gating at commit 1775600, and for release
        register file's capture, so a fall at a pclk edge could skip CLOSED and
        leave ENABLE set, or take half a status word, and with ENABLE kept set
        through ``aresetn`` a stop found DRAINED already 1.
+   * - 6bd5f1f
+     - The flop that samples the strip's ``aresetn`` synchronizer is the
+       ``sync_1ff`` wrapper (release 3.2). pwr_seq had instantiated the kit's
+       flop itself, the one kit cell of the RTL outside a wrapper. The
+       synthesized netlist changes only in the flop's name.
 
 The outcome of a status word in ``test_mode`` after ``presetn`` was settled in
 the interface document without a change to the RTL.
