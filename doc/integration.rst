@@ -104,7 +104,7 @@ for that strategy.
      - about 50 mA each
 
 The block's power on the workload run is 183.6 mW on VDD_DET at the typical
-corner (sign-off's power check on release 3.1's netlist), 153 mA at 1.2 V, and
+corner (sign-off's power check on release 3.2's netlist), 153 mA at 1.2 V, and
 the top with DET counts 183.9 mW. Memory BIST runs its macros in three groups
 (Memory BIST below), and by sign-off's power check on the same netlist and the
 same weighting its highest group draws 70.5 mW, so the workload stays the
@@ -116,7 +116,7 @@ current, since they meet DET's own VSS pins on its south edge directly.
 VDD_AO's current flows almost all through the west-most tap, next to the
 register file at the strip's west end.
 
-.. list-table:: static drop, percent of 1.2 V, sign-off's of release 3.1 (the flow's trunk estimate is release 2.0's, the sum release 3.0's)
+.. list-table:: static drop, percent of 1.2 V, sign-off's of release 3.2 (the flow's trunk estimate is release 2.0's, the sum release 3.0's)
    :header-rows: 1
 
    * - level
@@ -156,7 +156,7 @@ Idle power and clock gating
 DET is powered but idle for most of the time it is on: at the camera's 50
 stacks a second a stack takes 7.71 ms of every 20 ms. Release 3.0 stops the
 clock of every register group that has nothing to load (specification, Clock
-gating), and release 3.1 keeps it, so an idle DET draws little more than its
+gating), and release 3.2 keeps it, so an idle DET draws little more than its
 clock trunk, its free stream-edge registers and leakage. The figures below
 are sign-off's power on the final netlist at the typical corner, with the workload's weighting, each
 on its own window. Release 2.0's are of its own final netlist on the same
@@ -167,7 +167,7 @@ windows of the same runs.
 
    * - window
      - release 2.0
-     - release 3.1
+     - release 3.2
    * - workload (``hcfar_tb`` ``test=workload``)
      - 199.6
      - 183.6
@@ -582,7 +582,7 @@ run (``signoff/hcfar_det_bist0.toml`` to ``bist2`` for DET, and the top's
 ``signoff/hcfar_bist0.toml`` to ``bist2``, which count ``u_det`` with DET's
 power of the same window):
 
-.. list-table:: BIST's groups against the workload, sign-off, typical corner, release 3.1 (release 2.0's in brackets)
+.. list-table:: BIST's groups against the workload, sign-off, typical corner, release 3.2 (release 2.0's in brackets)
    :header-rows: 1
 
    * - activity
@@ -899,12 +899,13 @@ read paths and the port paths with their 0.10 ns margin.
 Open items
 ==========
 
-At release 3.1 both levels end SIGNOFF PASS under sign-off's release bars,
+At release 3.2 both levels end SIGNOFF PASS under sign-off's release bars,
 BIST's six group configurations and the five idle configurations pass power
 and ir, flat timing passes in every mode at both corners, and the hand-off's
-checks pass (``runs/2026-12-24-release-3.1.rst``). Density, the whole deck on
+checks pass (``runs/2026-12-24-release-3.2.rst``). Density, the whole deck on
 the merged GDS and the crosstalk estimate below are release 3.0's and were
-not run again on 3.1's layout. ``signoff/pending`` is empty. What
+not run again on 3.1's or 3.2's layout, which differ from each other only in
+one flop's instance name. ``signoff/pending`` is empty. What
 remains for the chip:
 
 * Metal fill is the chip's: every density marker of both levels is a
