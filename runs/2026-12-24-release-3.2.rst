@@ -64,6 +64,9 @@ to an empty folder. It took 68 min 42 s (``runs/excerpts/2026-12-24-release-3.2-
 ``make handoff`` on that build passed all 17 checks, with the same
 lines as at 3.1
 (``runs/excerpts/2026-12-24-release-3.2-handoff.txt``).
+``make doc-images`` on that build drew every picture in ``doc/images/`` with
+no pixel that differs from 3.1's (ImageMagick ``compare -metric AE`` reads
+0), and only the comment naming the build changed.
 
 A first run of the same clone with HOME unset ended sign-off's ``lvs`` at
 DET in an error: the layout extractor crashed with a segmentation fault
